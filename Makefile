@@ -1,0 +1,49 @@
+# Nidd-CMSRX build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 4
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+TB_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv
+RUNS := workload throughput core_reset bus_reset lanes backpressure overflow bad_header spread full_scale slow_estimate phase_drift
+
+.PHONY: all cases check-model bench lint ci signoff-function signoff-early clean-bench
+
+all: bench
+
+# Regenerate the test cases and compare them with the committed ones
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+check-cases:
+	$(PYTHON) model/make_cases.py --out build/cases
+	diff -r -q tests/cases build/cases
+
+check-model:
+	$(PYTHON) model/check_model.py
+
+# Own Verilator build of the bench, for quick local runs
+build/bench/Vcmsrx_tb: $(RTL_FILES) $(TB_FILES)
+	mkdir -p build/bench
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module cmsrx_tb \
+	  -Mdir build/bench/obj -o ../Vcmsrx_tb $(RTL_FILES) $(TB_FILES) > build/bench/build.log 2>&1 \
+	  || { tail -40 build/bench/build.log; exit 1; }
+
+bench: build/bench/Vcmsrx_tb
+	@fail=0; for run in $(RUNS); do \
+	  echo "bench run $$run"; \
+	  build/bench/Vcmsrx_tb +test=$$run +period_ns=0.9411 > build/bench/$$run.log 2>&1; \
+	  if tail -1 build/bench/$$run.log | grep -q "^BENCH PASS"; then echo "  passed"; else echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|Error|error' build/bench/$$run.log)"; fail=$$((fail+1)); fi; \
+	done; echo "$$(( $(words $(RUNS)) - fail )) passed, $$fail failed"; test $$fail -eq 0
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module cmsrx $(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/models/*.sv)
+
+signoff-function:
+	$(SIGNOFF) run signoff/cmsrx.toml --only lock,design,bench,mutants
+
+-include flow/flow.mk
+
+ci:
+	bash .ci/run

@@ -1,0 +1,265 @@
+# Reference receiver
+
+import math
+
+import numpy as np
+
+import reed_solomon
+from frame import CES_SIGNS, HEADER_BITS
+from golay import A128, B128, A64
+
+TURN = 1 << 20
+QUARTER = 1 << 18
+PRE = 32
+STREAM_HEADER = 2048
+HEADER_END = STREAM_HEADER + 64 * HEADER_BITS
+HEADER_BEATS = HEADER_END // 2
+TAPS = 128
+
+TABLE_INDEX = np.arange(1024)
+COSINE = np.floor(127 * np.cos(2 * np.pi * TABLE_INDEX / 1024) + 0.5).astype(np.int64)
+SINE = np.floor(127 * np.sin(2 * np.pi * TABLE_INDEX / 1024) + 0.5).astype(np.int64)
+
+
+def signed(value, bits):
+    value = np.asarray(value, dtype=np.int64) & ((1 << bits) - 1)
+    return np.where(value >= 1 << (bits - 1), value - (1 << bits), value)
+
+
+def chip_phases(count, acc, fw):
+    """Phase of each chip from one with phase acc, at fw + 2^18 per chip."""
+    step = (int(fw) + QUARTER) % TURN
+    return (acc + step * np.arange(count, dtype=np.int64)) % TURN
+
+
+def derotate(i, q, phases):
+    index = (np.asarray(phases, dtype=np.int64) >> 10) & 0x3FF
+    c = COSINE[index]
+    s = SINE[index]
+    i = np.asarray(i, dtype=np.int64)
+    q = np.asarray(q, dtype=np.int64)
+    out_i = np.clip((i * c + q * s + 16) >> 5, -127, 127)
+    out_q = np.clip((q * c - i * s + 16) >> 5, -127, 127)
+    return out_i, out_q
+
+
+def correlate(x, sequence):
+    """C[n] = sum_i seq[i] x[n-127+i], returned for n = 127 .. len(x)-1."""
+    return np.correlate(np.asarray(x, dtype=np.int64), sequence, mode="valid")
+
+
+class Stream:
+    """Derotated stream chips s = 0, 1, ... of one frame."""
+
+    def __init__(self, i, q):
+        self.i = np.asarray(i, dtype=np.int64)
+        self.q = np.asarray(q, dtype=np.int64)
+
+    @classmethod
+    def from_samples(cls, i, q, origin, acc, fw, count):
+        """Derotate valid chips origin .. origin+count-1 starting at phase acc."""
+        phases = chip_phases(count, acc, fw)
+        return cls(*derotate(i[origin:origin + count], q[origin:origin + count], phases))
+
+    def complex(self):
+        return self.i + 1j * self.q
+
+
+def estimate(stream, signs=CES_SIGNS):
+    """Accumulated estimate E[t] (16-bit, I and Q) from stream chips 0 .. 2046."""
+    total_i = np.zeros(TAPS, dtype=np.int64)
+    total_q = np.zeros(TAPS, dtype=np.int64)
+    for window, sign in enumerate(signs):
+        sequence = B128 if window % 2 == 0 else A128
+        start = 256 * window
+        for part, total in ((stream.i, total_i), (stream.q, total_q)):
+            values = correlate(part[start:start + TAPS + 127], sequence)
+            total += (sign * values) >> 2
+    if np.any(np.abs(total_i) > 32767) or np.any(np.abs(total_q) > 32767):
+        raise OverflowError("estimate exceeds 16 bits")
+    return total_i, total_q
+
+
+def estimate_beats(estimate_i, estimate_q):
+    beats = []
+    for k in range(TAPS // 2):
+        fields = [estimate_i[2 * k], estimate_q[2 * k], estimate_i[2 * k + 1], estimate_q[2 * k + 1]]
+        beat = 0
+        for position, value in enumerate(fields):
+            beat |= (int(value >> 4) & 0xFFF) << (12 * position)
+        beats.append(beat)
+    return beats
+
+
+def fingers(estimate_i, estimate_q, count=8):
+    magnitude = np.abs(estimate_i) + np.abs(estimate_q)
+
+    # Rank by magnitude, lower tap first on ties
+    order = sorted(range(TAPS), key=lambda t: (-magnitude[t], t))[:count]
+    return [(t, int(estimate_i[t] >> 4), int(estimate_q[t] >> 4)) for t in order]
+
+
+def rake(stream, finger_list):
+    """Header bits from the RAKE and its phase tracker."""
+    x = stream.complex()
+    bits = []
+    psi = 0
+    for m in range(HEADER_BITS):
+        z = 0j
+        for tap, h_i, h_q in finger_list:
+            start = STREAM_HEADER + 64 * m + tap
+            z += np.dot(A64, x[start:start + 64]) * complex(h_i, -h_q)
+        z *= np.exp(-2j * np.pi * psi / 4096)
+        bit = 1 if z.real < 0 else 0
+        bits.append(bit)
+        decided = z.imag * (1 - 2 * bit)
+        psi = (psi + 8 * int(np.sign(decided))) % 4096
+    return bits
+
+
+def bits_to_bytes(bits):
+    return [sum(bits[8 * i + j] << j for j in range(8)) for i in range(len(bits) // 8)]
+
+
+def header_beats(info, corrected, uncorrectable):
+    beats = [info[4 * k] | info[4 * k + 1] << 8 | info[4 * k + 2] << 16 | info[4 * k + 3] << 24
+             for k in range(4)]
+    beats.append(info[16] | (corrected & 0xF) << 16 | (1 << 31 if uncorrectable else 0))
+    return beats
+
+
+def chip_beat_count(length, uncorrectable):
+    if uncorrectable or length == 0:
+        return HEADER_BEATS
+    return HEADER_BEATS + 32 * length
+
+
+def chip_beats(stream, count):
+    i = stream.i[:2 * count] & 0xFF
+    q = stream.q[:2 * count] & 0xFF
+    words = i | q << 8
+    return [int(words[2 * b] | words[2 * b + 1] << 16) for b in range(count)]
+
+
+def decode_header(stream, finger_count=8):
+    estimate_i, estimate_q = estimate(stream)
+    chosen = fingers(estimate_i, estimate_q, finger_count)
+    received = bits_to_bytes(rake(stream, chosen))
+    return reed_solomon.decode(received), received, chosen
+
+
+def cordic_angle(value):
+    # Stand-in for the 10-iteration CORDIC, in units of 2^-12 turn
+    return int(round(math.atan2(value.imag, value.real) / (2 * math.pi) * 4096))
+
+
+def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True, latency=36):
+    """Run the sync search on valid chips from start until an SFD.
+
+    Returns (T0, fw, stream_phase) or None.  acc and fw are 0 at chip start.
+    A loop update takes effect at the first 16-chip block after its peak
+    plus latency chips, so it is always within 64 chips of the peak.
+    """
+    stop = len(i) if stop is None else stop
+    block = 16
+    acc = 0
+    fw = 0
+    pending = []
+    phase_of = {}
+    history_i = np.zeros(0, dtype=np.int64)
+    history_q = np.zeros(0, dtype=np.int64)
+    peaks = []
+    window = None
+    best = None
+    position = start
+    while position < stop:
+        count = min(block, stop - position)
+
+        # Apply due loop updates
+        for due, value in list(pending):
+            if due <= position:
+                fw = value
+                pending.remove((due, value))
+
+        # Derotate one block
+        phases = chip_phases(count + 1, acc, fw)
+        phase_of.update(zip(range(position, position + count), phases[:count].tolist()))
+        acc = int(phases[count])
+        block_i, block_q = derotate(i[position:position + count], q[position:position + count],
+                                    phases[:count])
+        history_i = np.concatenate([history_i[-127:], block_i])
+        history_q = np.concatenate([history_q[-127:], block_q])
+        position += count
+        if len(history_i) < 128:
+            continue
+        corr_i = correlate(history_i, A128)
+        corr_q = correlate(history_q, A128)
+        first = position - len(corr_i)
+
+        # Step the peak windows chip by chip
+        for k in range(len(corr_i)):
+            n = first + k
+            if n < start + 128:
+                continue
+            value = complex(corr_i[k], corr_q[k])
+            magnitude = abs(corr_i[k]) + abs(corr_q[k])
+            if window is None:
+                if peaks or magnitude < thresh:
+                    continue
+                window = (n, n + 127)
+            if n < window[0]:
+                continue
+            if best is None or magnitude > best[0]:
+                best = (magnitude, n, value)
+            if n < window[1]:
+                continue
+
+            # Close the window
+            window = None
+            found, best = best, None
+            if found[0] < thresh:
+                peaks = []
+                continue
+            peaks.append(found)
+            rank = len(peaks) - 1
+            window = (found[1] + 124, found[1] + 132)
+            if rank == 0:
+                continue
+            product = found[2] * peaks[-2][2].conjugate()
+            if product.real < 0 and rank >= 2:
+                t0 = found[1]
+                return t0, fw, phase_of[t0 + 1 - PRE]
+            if loop_enable:
+                theta = cordic_angle(product)
+                update = int(signed(fw + ((2 * theta) >> loop_shift), 20))
+                pending.append((found[1] + latency, update))
+    return None
+
+
+def ces_leakage(signs=CES_SIGNS, first=-PRE, last=TAPS - 1 - PRE):
+    """Worst off-peak estimate of a noiseless, unquantized single path.
+
+    Paths from first to last chips relative to the strongest are placed one at
+    a time. Returns (worst leakage, smallest peak, largest peak).
+    """
+    from frame import ces_chips
+    from golay import A128 as sync
+
+    rng = np.random.default_rng(5)
+    ces = ces_chips(signs).astype(float)
+    before = np.concatenate([np.tile(sync, 2), -sync]).astype(float)
+    after = rng.choice([-1.0, 1.0], 256)
+    chips = np.concatenate([before, ces, after])
+    worst = 0.0
+    peaks = []
+    for delay in range(first, last + 1):
+        tap = PRE + delay
+        stream = chips[len(before) - tap:len(before) - tap + 2047]
+        total = np.zeros(TAPS)
+        for window, sign in enumerate(signs):
+            sequence = B128 if window % 2 == 0 else A128
+            start = 256 * window
+            total += sign * np.correlate(stream[start:start + TAPS + 127], sequence, mode="valid")
+        peaks.append(total[tap])
+        worst = max(worst, np.max(np.abs(np.delete(total, tap))))
+    return worst, min(peaks), max(peaks)
