@@ -105,7 +105,7 @@ def check_receiver():
 
     # Estimate and its beats
     origin = t0 + 1 - receiver.PRE
-    count = receiver.HEADER_END + 64 * frame.length
+    count = receiver.HEADER_END + 64 * frame.length + receiver.PAYLOAD_TAIL
     stream = receiver.Stream.from_samples(i, q, origin, stream_phase, fw, count)
     estimate_i, estimate_q = receiver.estimate(stream)
     magnitude = np.abs(estimate_i) + np.abs(estimate_q)
@@ -126,10 +126,10 @@ def check_receiver():
     words = np.array(chip_beats, dtype=np.int64)
     stream_i = receiver.signed(np.stack([words, words >> 16], axis=1).reshape(-1), 8)
     stream_q = receiver.signed(np.stack([words >> 8, words >> 24], axis=1).reshape(-1), 8)
-    check("chip beats", total == 9472 + 32 * 3 and np.array_equal(stream_i, stream.i[:2 * total])
+    check("chip beats", total == 9472 + 32 * 3 + 64 and np.array_equal(stream_i, stream.i[:2 * total])
           and np.array_equal(stream_q, stream.q[:2 * total]))
     start = 18944 + 32
-    payload = (stream_i + 1j * stream_q)[start:start + 64 * frame.length - 32]
+    payload = (stream_i + 1j * stream_q)[start:start + 64 * frame.length]
     weight = complex(estimate_i[32], -estimate_q[32])
     decided = np.where((payload * weight).real >= 0, 1, -1)
     check("payload chips", np.array_equal(decided, frame.payload[:len(decided)]))

@@ -14,6 +14,7 @@ PRE = 32
 STREAM_HEADER = 2048
 HEADER_END = STREAM_HEADER + 64 * HEADER_BITS
 HEADER_BEATS = HEADER_END // 2
+PAYLOAD_TAIL = 128
 TAPS = 128
 
 TABLE_INDEX = np.arange(1024)
@@ -131,7 +132,7 @@ def header_beats(info, corrected, uncorrectable):
 def chip_beat_count(length, uncorrectable):
     if uncorrectable or length == 0:
         return HEADER_BEATS
-    return HEADER_BEATS + 32 * length
+    return HEADER_BEATS + 32 * length + PAYLOAD_TAIL // 2
 
 
 def chip_beats(stream, count):

@@ -122,5 +122,5 @@ def replay(folder, loop_enable=True, finger_counts=(8, 4), report=print):
         elif flags & UNCORRECTABLE or length == 0:
             position = origin + receiver.HEADER_END + DECODE_ALLOWANCE
         else:
-            position = origin + receiver.HEADER_END + 64 * length
+            position = origin + receiver.HEADER_END + 64 * length + receiver.PAYLOAD_TAIL
     return failures

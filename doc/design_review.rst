@@ -1,0 +1,137 @@
+========================
+Nidd-CMSRX design review
+========================
+
+The plan of the block was reviewed before design work by reviewers who had no
+part in it and who were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show. Rows 1
+to 9 come from that review and rows 10 to 14 from a second review of the
+revised plan. Each fault was fixed in the plan, and no fix relaxes a target.
+The last column names the testbench run or flow check that covers the fix. The
+results are kept with the runs.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The demodulator holds dm_chip_ready low until it has the header. It then
+       needs about 19,000 chips in the buffer, which holds 8,192, so the
+       buffer laps 3.4 us into the 9.8 us header and every frame is lost.
+     - High
+     - The chip port itself holds the stream before the payload until the
+       header is decoded. The demodulator takes CES and header beats as they
+       come and may fall about 5,900 chips behind. Beyond that the stream is
+       aborted and counted.
+     - ``backpressure``, ``overflow``
+   * - 2
+     - Fingers on taps 0 and 70. The first latches symbol 1 at chip 127 before
+       the second latches symbol 0 at chip 133, so two symbols are combined.
+       With one path and F = 4, 88% of frames fail.
+     - High
+     - Three symbol sums, chosen by symbol number mod 3. A sum is decided once
+       its latest finger has added.
+     - ``spread``
+   * - 3
+     - The correlator was clock-gated at the SFD, but the estimator takes its
+       correlations during the CES. The estimate was therefore zero.
+     - High
+     - The correlator runs until est_done. Only the frequency loop stops at the
+       SFD.
+     - ``workload``
+   * - 4
+     - lclk_q 600 ps behind lclk_i and rst_n released 300 ps after an lclk_i
+       edge. Lane Q starts a word early and sees valid rise, lane I finds valid
+       already high and never starts. With valid high through reset neither
+       lane starts.
+     - High
+     - Each lane writes every word with its valid bit from reset. The core
+       drops each lane's words until valid rises, then pairs them. The ADC
+       holds valid low for 16 lane cycles after rst_n and after a lane error.
+     - ``lanes``, ``core_reset``, ``throughput``
+   * - 5
+     - The SFD is declared about 5 cycles after its last chip, by when about 10
+       CES chips have passed the buffer unrecorded, so the chip stream starts
+       late.
+     - Medium
+     - The buffer is written continuously, and the stream origin is set back
+       from the SFD by a fixed count.
+     - ``workload``
+   * - 6
+     - 8-bit chips, a 128-chip correlation and eight windows need 18 bits. One
+       path at amplitude 32 sums to 32,768 and wraps negative.
+     - Medium
+     - Each window is shifted right by two bits before it is added. Full scale
+       is 32,512.
+     - ``full_scale``
+   * - 7
+     - hresetn alone after an odd number of writes flips the toggle and loads
+       reset values into the core. rst_n alone leaves the core on reset values
+       while AHB reads back programmed ones. A transfer in the first hclk cycle
+       after hresetn is lost behind a synchronizer.
+     - Medium
+     - hresetn is used directly as the synchronous reset of the hclk domain.
+       The bundle has a valid bit that hresetn clears. After rst_n the core
+       asks for the bundle.
+     - ``core_reset``, ``bus_reset``
+   * - 8
+     - The estimate macros turned 90 degrees. Their horizontal M4 supply
+       stripes then run parallel to the vertical M5 straps and are never
+       connected.
+     - Medium
+     - E0 (MY) and E1 (R0) side by side on the south edge, pins facing a shared
+       channel. No macro is turned by 90 degrees.
+     - Floorplan checker, signoff grid check
+   * - 9
+     - The loop count of 16 cycles left out the phase accumulator register.
+       Three CORDIC iterations a cycle do not fit 941 ps at SS without SLVT.
+     - Medium
+     - The count includes the accumulator, the arctangent does two iterations
+       a cycle and the peak decision runs beside it. The loop takes 16 of 18
+       cycles.
+     - Latency assertion in every run, signoff timing at SS
+   * - 10
+     - The final header beat (stream chips 18,942 and 18,943) leaves as soon as
+       it is written. The decoder knows up to 400 cycles later that the header
+       is uncorrectable or L = 0, and the stream then has no end.
+     - Medium
+     - The port holds beat 9,471 until the header is decoded and then sends it
+       with or without dm_chip_last.
+     - ``bad_header``
+   * - 11
+     - A chip stream aborted by an overflow, or an estimate dropped at the next
+       CES, just stops, so the next frame's beats join it. The abort also
+       clears the skid buffer and withdraws a beat on offer.
+     - High
+     - The offered beat stays until it is taken, and an abort beat with
+       dm_chip_abort or dm_est_abort follows.
+     - ``overflow``, ``slow_estimate``, ``backpressure``
+   * - 12
+     - reset_sync clears its flops asynchronously, so the reset reaches
+       synchronous-reset flops at any point of the cycle on an untimed path.
+       Its flops need an asynchronous reset, which no ASAP7 scan flop has, so
+       it cannot be scanned.
+     - Medium
+     - reset_sync is two plain scan flops that assert and release on the
+       domain clock. rst_n must stay low for 4 cycles of each clock.
+     - ``core_reset``, ``lanes``
+   * - 13
+     - The estimate starts at the strongest path. A path 10 chips earlier
+       falls outside the taps and wraps round to tap 118 as a false late path.
+     - Medium
+     - The window starts 32 chips before the strongest path. The chip stream,
+       the RAKE and the fingers use the same origin.
+     - ``spread``
+   * - 14
+     - The loop freezes at the SFD and nothing follows the carrier phase. A
+       residual offset of 25 kHz turns the phase by about 0.24 turn over the
+       header, and the late symbols fail.
+     - Medium
+     - A decision-directed phase tracker in the RAKE, which follows up to
+       52.7 kHz.
+     - ``phase_drift``
