@@ -34,7 +34,8 @@ bench: build/bench/Vcmsrx_tb
 	@fail=0; for run in $(RUNS); do \
 	  echo "bench run $$run"; \
 	  build/bench/Vcmsrx_tb +test=$$run +period_ns=0.9411 > build/bench/$$run.log 2>&1; \
-	  if tail -1 build/bench/$$run.log | grep -q "^BENCH PASS"; then echo "  passed"; else echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|Error|error' build/bench/$$run.log)"; fail=$$((fail+1)); fi; \
+	  if grep -v '^- ' build/bench/$$run.log | tail -1 | grep -q '^BENCH PASS'; then echo "  passed"; \
+	  else echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|%Error|FAIL' build/bench/$$run.log)"; fail=$$((fail+1)); fi; \
 	done; echo "$$(( $(words $(RUNS)) - fail )) passed, $$fail failed"; test $$fail -eq 0
 
 lint:

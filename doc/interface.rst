@@ -268,8 +268,10 @@ SFD.
 
 If you fall behind so far that the write index runs more than 8,128 chips
 ahead of the next chip that the port has not read, the stream is aborted. The
-beat on offer stays until it is taken, and the abort beat follows. Beats that
-were read but not yet offered are discarded. The overflow is counted in
+beats already in the port's output stage (the beat on offer and at most two
+behind it) are still delivered, each with its correct data, and the abort beat
+follows them. Chips that were read from the buffer but had not reached the
+output stage are discarded. The overflow is counted in
 EVENTS[15:8] and the receiver returns to search.
 
 Estimate stream
@@ -457,8 +459,9 @@ Where requests meet
        the order is fixed.
    * - A new frame's CES while the last estimate is still unread
      - The estimate port goes on during the first CES window. If the stream is
-       not complete when the second window starts, the beat on offer stays
-       until it is taken and an abort beat follows. EVENTS[23:16] counts the
+       not complete when the second window starts, the beats already in the
+       port's output stage (at most three) are delivered and an abort beat
+       follows. EVENTS[23:16] counts the
        drop. The new estimate follows after its own est_done.
    * - A header decoded while the previous header is not fully taken
      - The new header is dropped, and EVENTS[31:24] counts it. The beats of the
