@@ -17,7 +17,6 @@
     "rtl/dmport_skid.sv",
     "rtl/freq_cordic.sv",
     "rtl/freq_loop.sv",
-    "rtl/freq_product.sv",
     "rtl/golay_correlator.sv",
     "rtl/golay_stage.sv",
     "rtl/lane_capture.sv",

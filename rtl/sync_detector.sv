@@ -1,0 +1,419 @@
+// Sync peak and SFD detector
+
+module sync_detector (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               search_start,
+  input  logic [15:0]        cfg_sync_thresh,
+  input  logic [7:0]         cycle,
+  input  logic               corr_valid,
+  input  logic [15:0]        corr_index,
+  input  logic               corr_restart,
+  input  logic [7:0]         corr_stamp,
+  input  logic [14:0]        corr_a0_i,
+  input  logic [14:0]        corr_a0_q,
+  input  logic [14:0]        corr_a1_i,
+  input  logic [14:0]        corr_a1_q,
+  input  logic signed [11:0] theta,
+  output logic               take,
+  output logic [14:0]        candidate_x,
+  output logic [14:0]        candidate_y,
+  output logic               candidate_upper,
+  output logic               candidate_below,
+  output logic               candidate_negative,
+  output logic               angle_clear,
+  output logic               angle_record,
+  output logic               loop_update,
+  output logic               sfd_decision,
+  output logic [15:0]        peak_index,
+  output logic               loop_frozen,
+  output logic               sync_locked
+);
+
+  typedef enum logic [2:0] {
+    IGNORE,
+    SEARCH,
+    OPEN,
+    ARMED,
+    DONE
+  } mode_t;
+
+  localparam logic [15:0] SEARCH_LAST = 16'd127;
+  localparam logic [15:0] TRACK_FIRST = 16'd124;
+  localparam logic [15:0] TRACK_LAST = 16'd132;
+
+  mode_t       mode;
+  logic [6:0]  settle;
+  logic        window_hit;
+  logic        window_search;
+  logic        window_fresh;
+  logic [15:0] window_end;
+  logic [1:0]  quiet;
+  logic [15:0] next_start;
+  logic [15:0] start_lead;
+  logic        just_closed;
+
+  // Stage A: magnitude, first CORDIC step and window flags
+  logic               a_valid;
+  logic [15:0]        a_index;
+  logic               a_restart;
+  logic [7:0]         a_stamp;
+  logic [15:0]        a_magnitude  [2];
+  logic signed [15:0] a_difference [2];
+  logic               a_upper      [2];
+  logic               a_below      [2];
+  logic               a_start      [2];
+  logic               a_end        [2];
+  logic               a_passed;
+  logic               a_start_stale;
+  logic               a_end_stale;
+
+  // Stage B: the pair's candidate and window events
+  logic               b_valid;
+  logic               b_restart;
+  logic               b_open;
+  logic               b_fail;
+  logic               b_close;
+  logic               b_provisional;
+  logic               b_candidate;
+  logic [15:0]        b_magnitude;
+  logic [15:0]        b_index;
+  logic [7:0]         b_stamp;
+
+  // Stage C: the window maximum and the loop sequence
+  logic [15:0] best_magnitude;
+  logic [7:0]  best_stamp;
+  logic [2:0]  age;
+  logic        pending;
+  logic [1:0]  repetition;
+  logic        done;
+  logic        take_last;
+  logic        cancelled;
+
+  logic        above [2];
+  logic [15:0] spread [2];
+  logic        start_hit [2];
+  logic        end_hit [2];
+  logic        passed;
+  logic        first_beats;
+  logic        member [2];
+  logic        pick_second;
+  logic        candidate;
+  logic        open;
+  logic        fail;
+  logic        close;
+  logic        provisional;
+  logic        hit_next;
+  logic        search_next;
+  logic        fresh_next;
+  mode_t       mode_next;
+  logic        restart_taken;
+  logic        end_write;
+  logic [15:0] end_next;
+  logic        take_window;
+  logic        discard;
+  logic        cancel;
+  logic        rearm;
+  logic        apply;
+  logic        wide_angle;
+  logic        sfd_now;
+
+  function automatic logic [15:0] magnitude(input logic signed [14:0] real_part, input logic signed [14:0] imaginary_part);
+    logic [14:0] real_abs;
+    logic [14:0] imaginary_abs;
+    real_abs = real_part[14] ? 15'(-real_part) : 15'(real_part);
+    imaginary_abs = imaginary_part[14] ? 15'(-imaginary_part) : 15'(imaginary_part);
+    return 16'(real_abs) + 16'(imaginary_abs);
+  endfunction
+
+  function automatic logic signed [15:0] difference(input logic signed [14:0] real_part, input logic signed [14:0] imaginary_part);
+    logic [14:0] real_abs;
+    logic [14:0] imaginary_abs;
+    real_abs = real_part[14] ? 15'(-real_part) : 15'(real_part);
+    imaginary_abs = imaginary_part[14] ? 15'(-imaginary_part) : 15'(imaginary_part);
+    return 16'(real_abs) - 16'(imaginary_abs);
+  endfunction
+
+  // Register stage A
+  assign next_start = peak_index + TRACK_FIRST;
+  assign start_lead = window_end - next_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      a_valid <= 1'b0;
+    else
+      a_valid <= corr_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    a_index <= corr_index;
+    a_restart <= corr_restart;
+    a_stamp <= corr_stamp;
+    a_magnitude[0] <= magnitude(corr_a0_i, corr_a0_q);
+    a_magnitude[1] <= magnitude(corr_a1_i, corr_a1_q);
+    a_difference[0] <= difference(corr_a0_i, corr_a0_q);
+    a_difference[1] <= difference(corr_a1_i, corr_a1_q);
+    // A quarter turn by the sign of Q and iteration 0 leave x = |I| + |Q| and |y| = ||I| - |Q||
+    a_upper[0] <= !corr_a0_q[14];
+    a_upper[1] <= !corr_a1_q[14];
+    a_below[0] <= corr_a0_q[14] ? corr_a0_i[14] : (corr_a0_i != '0 && !corr_a0_i[14]);
+    a_below[1] <= corr_a1_q[14] ? corr_a1_i[14] : (corr_a1_i != '0 && !corr_a1_i[14]);
+    // Pairs start on even chips, so the window edges are matched on the pair index
+    a_start[0] <= corr_index[15:1] == next_start[15:1] && !next_start[0];
+    a_start[1] <= corr_index[15:1] == next_start[15:1] && next_start[0];
+    a_end[0] <= corr_index[15:1] == window_end[15:1] && !window_end[0];
+    a_end[1] <= corr_index[15:1] == window_end[15:1] && window_end[0];
+    a_passed <= !start_lead[15];
+    // Flags formed in the cycle their reference changes are ignored
+    a_start_stale <= take;
+    a_end_stale <= end_write;
+  end
+
+  // Place both chips in the window and pick the pair's candidate
+  always_comb begin
+    for (int chip = 0; chip < 2; chip++) begin
+      above[chip] = a_magnitude[chip] >= cfg_sync_thresh;
+      start_hit[chip] = a_start[chip] && !a_start_stale && quiet == 2'd0;
+      end_hit[chip] = a_end[chip] && !a_end_stale;
+      spread[chip] = a_difference[chip][15] ? -a_difference[chip] : a_difference[chip];
+    end
+    passed = a_passed && !a_start_stale && quiet == 2'd0;
+    first_beats = a_magnitude[0] > best_magnitude;
+
+    member[0] = 1'b0;
+    member[1] = 1'b0;
+    open = 1'b0;
+    fail = 1'b0;
+    close = 1'b0;
+    provisional = 1'b0;
+    hit_next = window_hit;
+    search_next = window_search;
+    fresh_next = 1'b0;
+    mode_next = mode;
+    end_write = 1'b0;
+    end_next = a_index + SEARCH_LAST;
+    restart_taken = a_valid && a_restart && mode != DONE;
+
+    if (restart_taken) begin
+      mode_next = SEARCH;
+    end else if (a_valid) begin
+      case (mode)
+        SEARCH: begin
+          if (settle[6] && (above[0] || above[1])) begin
+            open = 1'b1;
+            member[0] = above[0];
+            member[1] = 1'b1;
+            hit_next = 1'b1;
+            search_next = 1'b1;
+            mode_next = OPEN;
+            end_write = 1'b1;
+            end_next = above[0] ? a_index + SEARCH_LAST : a_index + SEARCH_LAST + 16'd1;
+          end
+        end
+
+        ARMED: begin
+          if (start_hit[0] || start_hit[1]) begin
+            open = 1'b1;
+            member[0] = start_hit[0];
+            member[1] = 1'b1;
+            hit_next = (start_hit[0] && above[0]) || above[1];
+            provisional = just_closed;
+            search_next = 1'b0;
+            mode_next = OPEN;
+            end_write = 1'b1;
+            end_next = peak_index + TRACK_LAST;
+          end
+        end
+
+        OPEN: begin
+          // The first pair of a window that began before this pair opens it
+          open = window_fresh;
+          provisional = window_fresh;
+          member[0] = 1'b1;
+          member[1] = !end_hit[0];
+          hit_next = (window_hit && !window_fresh) || above[0] || (above[1] && !end_hit[0]);
+          if (end_hit[0] || end_hit[1]) begin
+            if (hit_next) begin
+              close = 1'b1;
+              mode_next = ARMED;
+              search_next = 1'b0;
+              // The next window can begin before the search window has ended
+              if (window_search && (passed || (end_hit[0] && start_hit[1]))) begin
+                if (end_hit[1]) begin
+                  mode_next = OPEN;
+                  fresh_next = 1'b1;
+                  end_write = 1'b1;
+                  end_next = peak_index + TRACK_LAST;
+                end else if (!first_beats) begin
+                  open = 1'b1;
+                  provisional = 1'b1;
+                  member[0] = 1'b0;
+                  member[1] = 1'b1;
+                  hit_next = above[1];
+                  mode_next = OPEN;
+                  end_write = 1'b1;
+                  end_next = peak_index + TRACK_LAST;
+                end
+              end
+            end else if (end_hit[0] && above[1]) begin
+              // Open a search window on the chip just after the failed one
+              fail = 1'b1;
+              open = 1'b1;
+              member[0] = 1'b0;
+              hit_next = 1'b1;
+              search_next = 1'b1;
+              mode_next = OPEN;
+              end_write = 1'b1;
+              end_next = a_index + SEARCH_LAST + 16'd1;
+            end else begin
+              fail = 1'b1;
+              search_next = 1'b0;
+              mode_next = SEARCH;
+            end
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+
+    pick_second = member[1] && (!member[0] || a_magnitude[1] > a_magnitude[0]);
+    candidate = member[0] || member[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || search_start) begin
+      mode <= IGNORE;
+      settle <= '0;
+      window_hit <= 1'b0;
+      window_search <= 1'b0;
+      window_fresh <= 1'b0;
+      just_closed <= 1'b0;
+      quiet <= '0;
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+      window_hit <= hit_next;
+      window_search <= search_next;
+      if (a_valid || restart_taken) begin
+        window_fresh <= fresh_next;
+        just_closed <= close;
+      end
+
+      if (restart_taken)
+        settle <= 7'd1;
+      else if (a_valid && !settle[6])
+        settle <= settle + 7'd1;
+
+      // The SFD outranks a restart, a restart outranks a cancelled window
+      if (apply && sfd_now)
+        mode <= DONE;
+      else if (restart_taken)
+        mode <= mode_next;
+      else if (rearm) begin
+        mode <= ARMED;
+        window_fresh <= 1'b0;
+      end else
+        mode <= mode_next;
+
+      if (rearm)
+        quiet <= 2'd2;
+      else if (quiet != 2'd0)
+        quiet <= quiet - 2'd1;
+
+      if (end_write)
+        window_end <= end_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_restart <= restart_taken;
+    b_open <= open;
+    b_fail <= fail;
+    b_close <= close;
+    b_provisional <= provisional;
+    b_candidate <= candidate;
+    b_magnitude <= a_magnitude[pick_second];
+    b_index <= {a_index[15:1], pick_second};
+    b_stamp <= a_stamp;
+    candidate_x <= a_magnitude[pick_second][15:1];
+    candidate_y <= spread[pick_second][15:1];
+    candidate_upper <= a_upper[pick_second];
+    candidate_below <= a_below[pick_second];
+    candidate_negative <= a_below[pick_second] ^ a_difference[pick_second][15];
+  end
+
+  // Drop a window that was begun on a peak that a later chip of the search window replaced
+  assign take_window = b_valid && b_candidate && !b_open && b_magnitude > best_magnitude;
+  assign cancel = b_valid && b_close && (take_last || take_window);
+  assign discard = b_valid && b_provisional && (take_last || cancelled);
+  assign rearm = cancel || discard;
+
+  // Keep the earliest maximum of the window
+  assign take = take_window || (b_valid && b_open && !discard);
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      best_magnitude <= b_magnitude;
+      peak_index <= b_index;
+      best_stamp <= b_stamp;
+    end
+  end
+
+  // Act once the angle of the held peak has left the CORDIC
+  assign apply = age >= 3'd5 && (pending || (b_valid && b_close && !take_window));
+  assign wide_angle = theta > 12'sd1024 || theta < -12'sd1024;
+  assign sfd_now = repetition == 2'd2 && wide_angle;
+  assign angle_clear = restart_taken || fail;
+  assign angle_record = apply && repetition == 2'd0;
+  assign loop_update = apply && repetition != 2'd0 && !sfd_now;
+  assign sfd_decision = apply && sfd_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || search_start) begin
+      age <= '0;
+      pending <= 1'b0;
+      repetition <= 2'd0;
+      done <= 1'b0;
+      sync_locked <= 1'b0;
+      loop_frozen <= 1'b0;
+      take_last <= 1'b0;
+      cancelled <= 1'b0;
+    end else begin
+      take_last <= take;
+      cancelled <= cancel;
+
+      if (take)
+        age <= '0;
+      else if (age != 3'd7)
+        age <= age + 3'd1;
+
+      if (apply) begin
+        pending <= 1'b0;
+        repetition <= (repetition == 2'd0) ? 2'd1 : 2'd2;
+        if (repetition == 2'd2)
+          sync_locked <= 1'b1;
+        if (sfd_now) begin
+          done <= 1'b1;
+          loop_frozen <= 1'b1;
+        end
+      end else if (b_valid && !done && (b_restart || b_fail)) begin
+        pending <= 1'b0;
+        repetition <= 2'd0;
+        sync_locked <= 1'b0;
+      end else if (b_valid && b_close) begin
+        pending <= 1'b1;
+      end
+    end
+  end
+
+  // Check the loop latency from the peak chip at the derotator input to the new frequency word
+  always_ff @(posedge clk) begin
+    if (rst_n && !search_start && loop_update) begin
+      assert (8'(cycle - best_stamp + 8'd1) <= 8'd18)
+        else $error("frequency loop latency %0d cycles exceeds 18", 8'(cycle - best_stamp + 8'd1));
+    end
+  end
+
+endmodule
