@@ -135,9 +135,8 @@ class Case:
         for frame in self.frames:
             lines += self.record(frame)
         lanes.write_hex(os.path.join(folder, "frames.hex"), lines, 8, BANNER)
-        if self.events:
-            pairs = [value for event in sorted(self.events) for value in event]
-            lanes.write_hex(os.path.join(folder, "events.hex"), pairs + [0xFFFFFFFF] * 2, 8, BANNER)
+        pairs = [value for event in sorted(self.events) for value in event]
+        lanes.write_hex(os.path.join(folder, "events.hex"), pairs + [0xFFFFFFFF] * 2, 8, BANNER)
         return folder
 
 
@@ -192,8 +191,10 @@ def bus_reset():
 
 def lane_phases():
     case = Case("lanes", 15, 2.0e6, 1.5)
+    # Each gap outlasts the previous frame's chip stream, which drains about
+    # 1,000 lane words after the frame's last word, so a reset in it cuts nothing
     for _ in range(3):
-        case.gap(200)
+        case.gap(1400)
         case.fill(301)
         case.frame(2)
         case.fill(300)

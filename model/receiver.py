@@ -226,12 +226,13 @@ def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True
             window = (found[1] + 124, found[1] + 132)
             if rank == 0:
                 continue
-            product = found[2] * peaks[-2][2].conjugate()
-            if product.real < 0 and rank >= 2:
+            # Angle step between repetitions, wrapped to 12 bits; more than a
+            # quarter turn after the second repetition is the SFD
+            theta = (cordic_angle(found[2]) - cordic_angle(peaks[-2][2]) + 2048) % 4096 - 2048
+            if abs(theta) > 1024 and rank >= 2:
                 t0 = found[1]
                 return t0, fw, phase_of[t0 + 1 - PRE]
             if loop_enable:
-                theta = cordic_angle(product)
                 update = int(signed(fw + ((2 * theta) >> loop_shift), 20))
                 pending.append((found[1] + latency, update))
     return None
