@@ -323,7 +323,9 @@ C\ :sub:`0` = Ca[p\ :sub:`0`]. For each next repetition k the window is 9 chips
 from p\ :sub:`k-1` + 124 to p\ :sub:`k-1` + 132. If its maximum reaches the
 threshold, p\ :sub:`k` is its position (earliest on ties) and
 C\ :sub:`k` = Ca[p\ :sub:`k`]. Otherwise the detector unlocks and search starts
-again.
+again on the chip after that window. When p\ :sub:`0` lies within the last
+four chips of the search window, the window of repetition 1 begins inside it,
+and only its chips after the search window count.
 
 Note that the first half of a128 is -a64, the header's spreading sequence, so a
 search that starts inside a header (after an overflow, for example) sees
@@ -331,12 +333,20 @@ correlations of half the SYNC peak there. Set SYNC_THRESH above half of the
 peak that the SYNC gives at your signal level, and below about 80% of it to
 leave room for noise and frequency offset.
 
-Each repetition gives the product P\ :sub:`k` = C\ :sub:`k`
-conj(C\ :sub:`k-1`). If Re(P\ :sub:`k`) < 0 and k >= 2, the sequence has been
-inverted and the SFD is found at T0 = p\ :sub:`k`. Otherwise a CORDIC of 10
-iterations gives the angle theta of P\ :sub:`k`, signed 12 bits in units of
-2\ :sup:`-12` turn, and the loop updates the frequency word if LOOP_CFG[8] is
-set.
+A CORDIC in vectoring mode gives the angle of each repetition's peak
+C\ :sub:`k`, and the detector keeps the angle of the previous one. The step
+theta\ :sub:`k` is the difference of the two, wrapped to 12 bits in units of
+2\ :sup:`-12` turn, which is the angle of C\ :sub:`k` conj(C\ :sub:`k-1`). If
+\|theta\ :sub:`k`\| exceeds a quarter turn (1024) and k >= 2, the sequence
+has been inverted and the SFD is found at T0 = p\ :sub:`k`. Otherwise the loop
+updates the frequency word if LOOP_CFG[8] is set.
+
+The CORDIC starts from x = \|I\| + \|Q\| and y = \|I\| - \|Q\| (a quarter
+turn chosen by the sign of Q and iteration 0 in one step), then runs
+iterations 1 to 9 two a cycle on x and the magnitude and sign of y, with the
+angle constants round(atan(2\ :sup:`-i`) 2\ :sup:`16` / 2 pi) in units of
+2\ :sup:`-16` turn. The angle is kept to 12 bits. Its worst error against an
+exact arctangent is 3.1 units of 2\ :sup:`-12` turn.
 
 ::
 
@@ -346,7 +356,7 @@ theta is measured over 128 chips, so 2 theta is the whole correction in units
 of 2\ :sup:`-20` turn per chip. The reset value LOOP_SHIFT = 1 removes half of
 the measured offset at each repetition. Repetition 1 updates the loop too, and
 the receiver is locked (sync_locked) from repetition 2. From the SFD repetition
-on, the loop is frozen until the next search start. Because the product
+on, the loop is frozen until the next search start. Because the step
 measures up to half a turn per repetition, offsets up to +-6.75 MHz at
 1.728 Gchip/s are measured without aliasing.
 
@@ -369,21 +379,22 @@ An immediate assertion in the RTL checks the bound on every update.
      - Core cycles
    * - Phase accumulator register
      - 1
-   * - Sine and cosine table, complex multiply
+   * - Sine and cosine table, complex multiply, rounding
      - 3
    * - Correlator adder stages
      - 3
-   * - Delay-conjugate product at the end of the repetition
-     - 2
-   * - Arctangent (10 CORDIC iterations, two a cycle)
+   * - Magnitude with the first CORDIC step, window candidate, window maximum
+     - 3
+   * - CORDIC iterations 1 to 9 (two a cycle) and the angle step
      - 5
    * - Loop filter and frequency word update
-     - 2
+     - 1
    * - Total (limit 18)
      - 16
 
-The peak and SFD decision runs beside the product and the arctangent and only
-enables the loop filter, so it adds no cycle. The arctangent does two CORDIC
+The CORDIC runs on every window candidate, and a tag keeps the angle of the one
+that became the peak, so the SFD decision and the loop update follow the
+window's end with no added cycle. The arctangent does two CORDIC
 iterations a cycle, because three do not fit one cycle at SS without SLVT
 cells.
 
