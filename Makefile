@@ -8,7 +8,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 TB_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv
 RUNS := workload throughput core_reset bus_reset lanes backpressure overflow bad_header spread full_scale slow_estimate phase_drift
 
-.PHONY: all cases check-model bench lint ci signoff-function signoff-early clean-bench
+.PHONY: all cases check-cases check-model bench lint ci ci-checks signoff-function
 
 all: bench
 
@@ -45,6 +45,10 @@ signoff-function:
 	$(SIGNOFF) run signoff/cmsrx.toml --only lock,design,bench,mutants
 
 -include flow/flow.mk
+
+# The checks that CI runs, from a clean build folder
+ci-checks:
+	bash scripts/ci.sh
 
 ci:
 	bash .ci/run

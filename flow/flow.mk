@@ -1,0 +1,77 @@
+# Physical design flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_CORES ?= 4
+FLOW_PYTHON ?= python3
+FLOW_OPENROAD ?= openroad
+FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/cmsrx/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/cmsrx/base
+FLOW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_LEFS = $(addprefix $(FLOW_LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_128x64.lef)
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+
+.PHONY: flow-synth flow-scan-swap flow-outline flow-floorplan flow-gp flow-place flow-check flow-timing flow-picture
+
+# Synthesize
+flow-synth:
+	$(ORFS) synth
+
+# Size the outline from the synthesized netlist
+flow-outline: flow-synth
+	$(FLOW_PYTHON) flow/floorplan.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  --lef $(FLOW_LEFS) --out $(or $(OUTLINE_FILE),flow/outline.mk)
+
+# Swap the flops for scan flops in the synthesized database
+flow-scan-swap:
+	$(ORFS) synth
+	FLOW_RESULTS=$(FLOW_RESULTS) $(FLOW_OPENROAD) -exit -no_splash flow/scan_swap.tcl
+
+# Run through the floorplan and power grid
+# The steps are named one by one, so that the flow does not synthesize again
+# over the swapped database.
+FLOW_FLOORPLAN_STEPS = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+FLOW_GP_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+FLOW_DP_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+flow-floorplan: flow-scan-swap
+	$(ORFS) $(FLOW_FLOORPLAN_STEPS)
+
+# Run through global placement, with the chains stitched
+flow-gp: flow-floorplan
+	$(ORFS) $(FLOW_GP_STEPS)
+
+# Run through detailed placement
+flow-place: flow-gp
+	$(ORFS) $(FLOW_DP_STEPS)
+
+# Hold the placed design to the floorplan and scan targets
+FLOW_CHECK_ODB ?= 3_3_place_gp.odb
+flow-check:
+	CHECK_VIEW=floorplan $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_VIEW=placed CHECK_ODB=$(FLOW_CHECK_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	  RUN_LOG_NAME_STEM=check_placed
+	$(FLOW_PYTHON) flow/check_floorplan.py --floorplan $(FLOW_REPORTS)/floorplan.def \
+	  --placed $(FLOW_REPORTS)/placed.def --domains $(FLOW_REPORTS)/flop_domains.txt \
+	  $(if $(filter 3_3_place_gp.odb,$(FLOW_CHECK_ODB)),,--legalized) \
+	  --config flow/config.mk --outline $(or $(OUTLINE_FILE),flow/outline.mk) --pin-order flow/pin_order.txt \
+	  --lef $(FLOW_LEFS)
+
+# Report the worst setup paths of the placed design
+flow-timing:
+	CHECK_ODB=$(FLOW_CHECK_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing
+
+# Draw the placed design
+flow-picture:
+	$(FLOW_KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_REPORTS)/placed.def --out $(FLOW_REPORTS)/placed.png \
+	  --lef $(FLOW_LEFS)

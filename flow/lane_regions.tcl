@@ -1,0 +1,84 @@
+# Capture regions of the ADC lanes
+
+# Each lane's capture flops are fenced in a narrow strip at the lane's pins,
+# so that the lane clock reaches them through a short local tree and every
+# bit's pin-to-flop wire is about as long as the others.
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set strip_width [expr {round(3.24 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
+
+foreach lane {i q} {
+  # Find the capture flops behind the lane's data ports, through any buffers
+  set flops {}
+  set buffers {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^lane_${lane}_(data|valid)" [$bterm getName]]} { lappend nets [$bterm getNet] }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        dict set flops [$inst getName] $inst
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        dict set buffers [$inst getName] $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  if {[dict size $flops] != 13} {
+    error "lane_regions: lane $lane has [dict size $flops] capture flops, expected 13"
+  }
+
+  # Span the lane's pins, from its first data pin to its last
+  set low [$core yMax]
+  set high [$core yMin]
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^(lane_${lane}_|lclk_${lane}$)" [$bterm getName]]} continue
+    lassign [$bterm getFirstPinLocation] placed x y
+    set low [expr {min($low, $y)}]
+    set high [expr {max($high, $y)}]
+  }
+  set y0 [expr {max([$core yMin], $low - $row_height)}]
+  set y1 [expr {min([$core yMax], $high + $row_height)}]
+  set y0 [expr {[$core yMin] + (($y0 - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+  set y1 [expr {[$core yMin] + (($y1 - [$core yMin]) / $row_height) * $row_height}]
+
+  # Fence the flops
+  set region [odb::dbRegion_create $block lane_${lane}_capture]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$core xMin] $y0 [expr {[$core xMin] + $strip_width}] $y1
+  set group [odb::dbGroup_create $region lane_${lane}_capture]
+  # Move each input buffer beside its pin and each flop beside its buffer
+  set pin_y {}
+  dict for {name inst} $buffers {
+    foreach bterm [[[$inst findITerm A] getNet] getBTerms] {
+      dict set pin_y [[[$inst findITerm Y] getNet] getName] [lindex [$bterm getFirstPinLocation] 2]
+    }
+  }
+  foreach members [list $buffers $flops] offset [list 0 [expr {15 * round(0.054 * $dbu)}]] {
+    dict for {name inst} $members {
+      set y [expr {($y0 + $y1) / 2}]
+      foreach pin {A D} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        foreach bterm [[$iterm getNet] getBTerms] { set y [lindex [$bterm getFirstPinLocation] 2] }
+        if {[dict exists $pin_y [[$iterm getNet] getName]]} { set y [dict get $pin_y [[$iterm getNet] getName]] }
+      }
+      set y [expr {min(max($y, $y0), $y1 - [[$inst getMaster] getHeight])}]
+      $group addInst $inst
+      $inst setLocation [expr {[$core xMin] + $offset}] $y
+    }
+  }
+  puts "lane_regions: lane $lane, 13 capture flops and [dict size $buffers] input buffers fenced in x [expr {double([$core xMin]) / $dbu}] to\
+    [expr {double([$core xMin] + $strip_width) / $dbu}], y [expr {double($y0) / $dbu}] to [expr {double($y1) / $dbu}] um"
+}
