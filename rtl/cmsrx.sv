@@ -1,7 +1,8 @@
 // Nidd-CMSRX receiver top
 
 module cmsrx #(
-  parameter int FINGERS = 8
+  // Four fingers bring the synthesized count nearest the planned 50,000 cells
+  parameter int FINGERS = 4
 ) (
   input  logic        lclk_i,
   input  logic [11:0] lane_i_data,
