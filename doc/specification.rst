@@ -323,7 +323,7 @@ C\ :sub:`0` = Ca[p\ :sub:`0`]. For each next repetition k the window is 9 chips
 from p\ :sub:`k-1` + 124 to p\ :sub:`k-1` + 132. If its maximum reaches the
 threshold, p\ :sub:`k` is its position (earliest on ties) and
 C\ :sub:`k` = Ca[p\ :sub:`k`]. Otherwise the detector unlocks and search starts
-again on the chip after that window. When p\ :sub:`0` lies within the last
+again on the chip after that window. When p\ :sub:`0` lies within the first
 four chips of the search window, the window of repetition 1 begins inside it,
 and only its chips after the search window count.
 

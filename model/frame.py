@@ -38,25 +38,27 @@ def header_chips(codeword):
     return np.concatenate([(1 - 2 * bit) * A64 for bit in codeword_bits(codeword)])
 
 
-def inject_byte_errors(codeword, count, rng, positions=None):
+def inject_byte_errors(codeword, count, rng, positions=None, values=None):
     received = list(codeword)
     if positions is None:
         positions = sorted(int(p) for p in rng.choice(len(codeword), count, replace=False))
-    for position in positions:
-        received[position] ^= int(rng.integers(1, 256))
+    for k, position in enumerate(positions):
+        received[position] ^= int(rng.integers(1, 256)) if values is None else values[k]
     return received, positions
 
 
 class Frame:
     """Chips of one frame plus the bookkeeping the cases need."""
 
-    def __init__(self, length, rng, nsync=12, errors=0, ces_signs=CES_SIGNS, error_positions=None):
+    def __init__(self, length, rng, nsync=12, errors=0, ces_signs=CES_SIGNS, error_positions=None,
+                 error_values=None):
         self.length = length
         self.nsync = nsync
         self.info = header_info(length, rng)
         self.codeword = reed_solomon.encode(self.info)
         self.errors = errors
-        self.sent, self.error_positions = inject_byte_errors(self.codeword, errors, rng, error_positions)
+        self.sent, self.error_positions = inject_byte_errors(self.codeword, errors, rng, error_positions,
+                                                             error_values)
         self.payload = rng.choice([-1, 1], BLOCK_LENGTH * length)
 
         parts = [np.tile(A128, nsync), -A128, ces_chips(ces_signs), header_chips(self.sent), self.payload]

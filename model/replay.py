@@ -12,6 +12,10 @@ FRAME_WORDS = 16
 UNCORRECTABLE = 1 << 0
 OVERFLOW = 1 << 1
 RESET_CUT = 1 << 3
+LOOP_OFF = 1 << 4
+CONFIG_WRITE = 7
+SYNC_THRESH = 2
+LOOP_CFG = 3
 DECODE_ALLOWANCE = 1000
 FREQUENCY_TOLERANCE = 32
 
@@ -30,7 +34,23 @@ def load(folder):
     return lane_i, lane_q, frames, events
 
 
-def replay(folder, loop_enable=True, finger_counts=(8, 4), report=print):
+def configuration(events, word):
+    """Threshold, loop shift and enable after the writes before a lane word, and the last write's word."""
+    thresh, loop = 0x1000, 0x101
+    last = None
+    for event_word, action in events:
+        if action & 0xFF != CONFIG_WRITE or event_word >= word:
+            continue
+        register, value = (action >> 8) & 0xFF, action >> 16
+        if register == SYNC_THRESH:
+            thresh = value
+        elif register == LOOP_CFG:
+            loop = value
+        last = event_word if last is None else max(last, event_word)
+    return thresh, loop & 0xF, bool(loop & 0x100), last
+
+
+def replay(folder, finger_counts=(8, 4), report=print):
     """Run every frame of a case through search, estimate, RAKE and RS decode.
 
     Returns the number of failed checks.
@@ -60,10 +80,16 @@ def replay(folder, loop_enable=True, finger_counts=(8, 4), report=print):
         fw_expected = int(receiver.signed(fw_expected, 32))
         label = "  frame %d:" % (number + 1)
 
-        # Search from the current origin
+        # Search from the current origin, or from the last configuration write before the frame
+        thresh, loop_shift, loop_enable, written = configuration(events, record[10])
+        if written is not None:
+            position = max(position, chip_at_word(written + 1))
+        if bool(flags & LOOP_OFF) == loop_enable:
+            report("%s loop %s, but the frame is flagged otherwise" % (label, "on" if loop_enable else "off"))
+            failures += 1
         while True:
-            found = receiver.search(i, q, start=position, stop=min(len(i), t0 + 4096),
-                                    loop_enable=loop_enable)
+            found = receiver.search(i, q, start=position, stop=min(len(i), t0 + 4096), thresh=thresh,
+                                    loop_shift=loop_shift, loop_enable=loop_enable)
             if found is None or found[0] >= t0 - 64:
                 break
             if after_overflow:
@@ -79,6 +105,9 @@ def replay(folder, loop_enable=True, finger_counts=(8, 4), report=print):
         _, fw, stream_phase = found
         report("%s T0 %d, fw %d (expected %d), stream phase 0x%05x" % (
             label, t0, fw, fw_expected, stream_phase))
+        if not loop_enable and fw != fw_expected:
+            report("%s frequency word %d with the loop off" % (label, fw))
+            failures += 1
         if loop_enable and abs(fw - fw_expected) > FREQUENCY_TOLERANCE:
             report("%s frequency word off by %d" % (label, fw - fw_expected))
             failures += 1
