@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup at the SS corner, with
+placement parasitics before the clock tree and ideal clocks. Area is the
+design area (cells and macros) that detailed placement reports. The records
+beside this file give the cause and the fix of each run that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 0
+     - working tree before the RTL commit, F = 8
+     - detailed placement
+     - -101.2
+     - -19,460
+     - not timed
+     - not routed
+     - not routed
+     - about 16,350 (cells 10,011 with scan flops, macros 6,340)
+     - r00_trial_placement.rst
+   * - 1
+     - 00b43f5, F = 4
+     - detailed placement
+     - -18.9
+     - -35.1
+     - not timed
+     - not routed
+     - not routed
+     - 15,257
+     - r01_four_fingers.rst
