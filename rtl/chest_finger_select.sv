@@ -19,72 +19,135 @@ module chest_finger_select #(
   output logic [FINGERS*12-1:0] finger_h_q
 );
 
-  // Candidate stage
-  logic        candidate_valid;
-  logic        candidate_final;
-  logic [5:0]  candidate_address;
-  logic [16:0] even_magnitude;
-  logic [16:0] odd_magnitude;
-  logic [11:0] even_h_i;
-  logic [11:0] even_h_q;
-  logic [11:0] odd_h_i;
-  logic [11:0] odd_h_q;
-
-  // Ranked list, strongest first
-  logic                entry_valid     [FINGERS];
-  logic [16:0]         entry_magnitude [FINGERS];
-  logic [6:0]          entry_tap       [FINGERS];
-  logic [11:0]         entry_h_i       [FINGERS];
-  logic [11:0]         entry_h_q       [FINGERS];
-
-  logic gated_clk;
-
-  // Gate the candidate stage outside the final window
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (tap_valid),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
+  // An entry word holds h_q, h_i, tap and magnitude as [47:36], [35:24], [23:17] and [16:0].
+  // Each select line is registered once per 16-bit group of the word.
+  localparam int GROUPS = 3;
 
   function automatic logic [15:0] magnitude(input logic [15:0] value);
     return value[15] ? 16'(-value) : value;
   endfunction
 
-  // Form the magnitudes of both taps
-  always_ff @(posedge gated_clk) begin
-    candidate_address <= tap_address;
-    even_magnitude    <= 17'(magnitude(tap_data[15:0]))  + 17'(magnitude(tap_data[31:16]));
-    odd_magnitude     <= 17'(magnitude(tap_data[47:32])) + 17'(magnitude(tap_data[63:48]));
-    even_h_i          <= tap_data[15:4];
-    even_h_q          <= tap_data[31:20];
-    odd_h_i           <= tap_data[47:36];
-    odd_h_q           <= tap_data[63:52];
+  // Candidate stage
+  logic        candidate_valid;
+  logic        candidate_final;
+  logic [47:0] candidate_even;
+  logic [47:0] candidate_odd;
+
+  // Insert stage
+  logic        insert_final;
+  logic [47:0] insert_even;
+  logic [47:0] insert_odd;
+
+  // Ranked list, strongest first
+  logic [47:0]       entry       [FINGERS];
+  logic              entry_valid [FINGERS];
+  logic              entry_load  [FINGERS];
+  logic [GROUPS-1:0] load_even   [FINGERS];
+  logic [GROUPS-1:0] load_odd    [FINGERS];
+  logic [GROUPS-1:0] shift_one   [FINGERS];
+  logic [GROUPS-1:0] shift_two   [FINGERS];
+
+  logic candidate_clk;
+  logic insert_clk;
+
+  // Gate the candidate and insert stages outside the final window
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (tap_valid),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (candidate_valid),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  // Form the words of both taps
+  logic [16:0] even_sum;
+  logic [16:0] odd_sum;
+
+  assign even_sum = 17'(magnitude(tap_data[15:0])) + 17'(magnitude(tap_data[31:16]));
+  assign odd_sum  = 17'(magnitude(tap_data[47:32])) + 17'(magnitude(tap_data[63:48]));
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_even <= {tap_data[31:20], tap_data[15:4], tap_address, 1'b0, even_sum};
+    candidate_odd  <= {tap_data[63:52], tap_data[47:36], tap_address, 1'b1, odd_sum};
+  end
+
+  // Order the two taps of a word, with one copy for each thermometer code
+  logic [1:0] even_first;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_order
+    logic first_copy;
+
+    (* keep *)
+    always_ff @(posedge candidate_clk)
+      first_copy <= even_sum >= odd_sum;
+
+    assign even_first[copy] = first_copy;
+  end
+
+  always_ff @(posedge insert_clk) begin
+    insert_even <= candidate_even;
+    insert_odd  <= candidate_odd;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       candidate_valid <= 1'b0;
       candidate_final <= 1'b0;
+      insert_final    <= 1'b0;
       fingers_valid   <= 1'b0;
     end else begin
       candidate_valid <= tap_valid;
       candidate_final <= tap_valid & tap_final;
-      fingers_valid   <= candidate_final;
+      insert_final    <= candidate_valid & candidate_final;
+      fingers_valid   <= insert_final;
     end
   end
 
-  // Compare both candidates against every entry
+  // Form the list as it stands after the insert in flight.
+  // The insert decided in the cycle before lands on the same edge as this decision, so the pair
+  // must be ranked against the list that the insert leaves, not the registered one.
+  logic [16:0] next_magnitude [FINGERS];
+  logic        next_valid     [FINGERS];
+  logic [47:0] loaded         [FINGERS];
+
+  for (genvar j = 0; j < FINGERS; j++) begin : g_next
+    logic [47:0] above_one;
+    logic [47:0] above_two;
+    logic        valid_one;
+    logic        valid_two;
+
+    assign above_one = (j >= 1) ? entry[(j >= 1) ? j-1 : 0] : 48'd0;
+    assign above_two = (j >= 2) ? entry[(j >= 2) ? j-2 : 0] : 48'd0;
+    assign valid_one = (j >= 1) ? entry_valid[(j >= 1) ? j-1 : 0] : 1'b0;
+    assign valid_two = (j >= 2) ? entry_valid[(j >= 2) ? j-2 : 0] : 1'b0;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign loaded[j][16*g +: 16] = ({16{load_even[j][g]}} & insert_even[16*g +: 16])
+                                   | ({16{load_odd[j][g]}} & insert_odd[16*g +: 16])
+                                   | ({16{shift_one[j][g]}} & above_one[16*g +: 16])
+                                   | ({16{shift_two[j][g]}} & above_two[16*g +: 16]);
+    end
+
+    assign next_magnitude[j] = entry_load[j] ? loaded[j][16:0] : entry[j][16:0];
+    assign next_valid[j] = entry_load[j] ? (load_even[j][1] | load_odd[j][1] | (shift_one[j][1] & valid_one)
+                                            | (shift_two[j][1] & valid_two))
+                                         : entry_valid[j];
+  end
+
+  // Compare both candidates against every entry of that list
   logic [FINGERS-1:0] even_beats;
   logic [FINGERS-1:0] odd_beats;
-  logic               even_first;
-
-  assign even_first = even_magnitude >= odd_magnitude;
 
   always_comb begin
     for (int j = 0; j < FINGERS; j++) begin
-      even_beats[j] = !entry_valid[j] || (even_magnitude > entry_magnitude[j]);
-      odd_beats[j]  = !entry_valid[j] || (odd_magnitude > entry_magnitude[j]);
+      even_beats[j] = !next_valid[j] || (candidate_even[16:0] > next_magnitude[j]);
+      odd_beats[j]  = !next_valid[j] || (candidate_odd[16:0] > next_magnitude[j]);
     end
   end
 
@@ -98,88 +161,114 @@ module chest_finger_select #(
         even_below[i] = 1'b0;
         odd_below[i]  = 1'b0;
       end else if (i == 1) begin
-        even_below[i] = even_first & even_beats[0];
-        odd_below[i]  = !even_first & odd_beats[0];
+        even_below[i] = even_first[0] & even_beats[0];
+        odd_below[i]  = !even_first[1] & odd_beats[0];
       end else begin
-        even_below[i] = even_first ? even_beats[i-1] : even_beats[i-2];
-        odd_below[i]  = even_first ? odd_beats[i-2] : odd_beats[i-1];
+        even_below[i] = even_first[0] ? even_beats[i-1] : even_beats[i-2];
+        odd_below[i]  = even_first[1] ? odd_beats[i-2] : odd_beats[i-1];
       end
     end
   end
 
-  // Insert both candidates and shift the weaker entries down, clocking only the entries that change
-  for (genvar i = 0; i < FINGERS; i++) begin : g_entry
-    logic        entry_clk;
-    logic        valid;
-    logic [16:0] magnitude_value;
-    logic [6:0]  tap;
-    logic [11:0] h_i;
-    logic [11:0] h_q;
+  // Register the insert of each entry and apply it in the next cycle
+  for (genvar j = 0; j < FINGERS; j++) begin : g_entry
+    logic even_here;
+    logic odd_here;
+    logic two_down;
+    logic one_down;
+    logic entry_clk;
+    logic load;
+    logic valid;
+    logic [47:0] word;
+
+    assign even_here = candidate_valid & even_below[j+1] & !even_below[j];
+    assign odd_here  = candidate_valid & odd_below[j+1] & !odd_below[j];
+    assign two_down  = candidate_valid & even_below[j] & odd_below[j];
+    assign one_down  = candidate_valid & (even_below[j] ^ odd_below[j]) & !even_here & !odd_here;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear)
+        load <= 1'b0;
+      else
+        load <= even_here | odd_here | two_down | one_down;
+    end
+
+    // Keep one copy of every select line per group, so that none drives more than 16 bits
+    for (genvar g = 0; g < GROUPS; g++) begin : g_copy
+      logic even_line;
+      logic odd_line;
+      logic one_line;
+      logic two_line;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+          even_line <= 1'b0;
+          odd_line  <= 1'b0;
+        end else begin
+          even_line <= even_here;
+          odd_line  <= odd_here;
+        end
+      end
+
+      if (j >= 1) begin : g_one
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (!rst_n || clear)
+            one_line <= 1'b0;
+          else
+            one_line <= one_down;
+        end
+      end else begin : g_no_one
+        assign one_line = 1'b0;
+      end
+
+      if (j >= 2) begin : g_two
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (!rst_n || clear)
+            two_line <= 1'b0;
+          else
+            two_line <= two_down;
+        end
+      end else begin : g_no_two
+        assign two_line = 1'b0;
+      end
+
+      assign load_even[j][g] = even_line;
+      assign load_odd[j][g]  = odd_line;
+      assign shift_one[j][g] = one_line;
+      assign shift_two[j][g] = two_line;
+    end
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((candidate_valid & (even_below[i+1] | odd_below[i+1])) | clear | !rst_n),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    logic even_here;
-    logic odd_here;
-    logic shift_two;
+    always_ff @(posedge entry_clk)
+      word <= loaded[j];
 
-    assign even_here = even_below[i+1] & !even_below[i];
-    assign odd_here  = odd_below[i+1] & !odd_below[i];
-    assign shift_two = even_below[i] & odd_below[i];
-
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n || clear)
         valid <= 1'b0;
-      else if (even_here || odd_here)
-        valid <= 1'b1;
-      else if (shift_two)
-        valid <= entry_valid[(i >= 2) ? i-2 : 0];
       else
-        valid <= entry_valid[(i >= 1) ? i-1 : 0];
+        valid <= next_valid[j];
     end
 
-    // Entry 0 is clocked only when a candidate lands on it, so its shift legs are never used
-    always_ff @(posedge entry_clk) begin
-      if (even_here) begin
-        magnitude_value <= even_magnitude;
-        tap             <= {candidate_address, 1'b0};
-        h_i             <= even_h_i;
-        h_q             <= even_h_q;
-      end else if (odd_here) begin
-        magnitude_value <= odd_magnitude;
-        tap             <= {candidate_address, 1'b1};
-        h_i             <= odd_h_i;
-        h_q             <= odd_h_q;
-      end else if (shift_two) begin
-        magnitude_value <= entry_magnitude[(i >= 2) ? i-2 : 0];
-        tap             <= entry_tap[(i >= 2) ? i-2 : 0];
-        h_i             <= entry_h_i[(i >= 2) ? i-2 : 0];
-        h_q             <= entry_h_q[(i >= 2) ? i-2 : 0];
-      end else begin
-        magnitude_value <= entry_magnitude[(i >= 1) ? i-1 : 0];
-        tap             <= entry_tap[(i >= 1) ? i-1 : 0];
-        h_i             <= entry_h_i[(i >= 1) ? i-1 : 0];
-        h_q             <= entry_h_q[(i >= 1) ? i-1 : 0];
-      end
-    end
-
-    assign entry_valid[i]     = valid;
-    assign entry_magnitude[i] = magnitude_value;
-    assign entry_tap[i]       = tap;
-    assign entry_h_i[i]       = h_i;
-    assign entry_h_q[i]       = h_q;
+    assign entry[j]       = word;
+    assign entry_valid[j] = valid;
+    assign entry_load[j]  = load;
   end
 
   // Present the ranked fingers
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
-      finger_tap[f*7 +: 7]   = entry_tap[f];
-      finger_h_i[f*12 +: 12] = entry_h_i[f];
-      finger_h_q[f*12 +: 12] = entry_h_q[f];
+      finger_tap[f*7 +: 7]   = entry[f][23:17];
+      finger_h_i[f*12 +: 12] = entry[f][35:24];
+      finger_h_q[f*12 +: 12] = entry[f][47:36];
     end
   end
 

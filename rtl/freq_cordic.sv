@@ -70,6 +70,18 @@ module freq_cordic (
   logic        stage_negative [4];
   logic [4:0]  peak;
 
+  // The sign of y after a stage is registered apart from the rest of its update and merged in the
+  // next stage
+  logic        load_negative;
+  logic        negative_partial [1:3];
+  logic        negative_sign    [1:3];
+
+  assign stage_negative[0] = load_negative;
+
+  for (genvar stage = 1; stage < 4; stage++) begin : g_negative
+    assign stage_negative[stage] = negative_partial[stage] ^ negative_sign[stage];
+  end
+
   // The angle trails the vector by one stage and adds the constants steered by the stage before.
   // The held angle enters one stage late, so that a peak recorded while the next window's first
   // candidate is loaded is still subtracted from it.
@@ -88,7 +100,7 @@ module freq_cordic (
     peak <= {peak[3:0], load};
     stage_x[0] <= start_x + {1'b0, start_y[14:1]};
     stage_y[0] <= first_y[15] ? first_flipped[14:0] : first_y[14:0];
-    stage_negative[0] <= start_negative ^ first_y[15];
+    load_negative <= start_negative ^ first_y[15];
     stage_z[0] <= 16'd8 + (start_upper ? 16'd16384 : 16'd49152) + steer(start_below, 0)
                   + steer(start_negative, 1);
   end
@@ -103,7 +115,9 @@ module freq_cordic (
     logic [15:0] next_x     [2];
     logic [15:0] next_y     [2];
     logic [15:0] flipped_y  [2];
-    logic [15:0] magnitude  [2];
+    logic [3:0]  pick_low;
+    logic [3:0]  pick_high;
+    logic [14:0] magnitude;
 
     assign x = {1'b0, stage_x[stage]};
     assign y = {1'b0, stage_y[stage]};
@@ -116,13 +130,23 @@ module freq_cordic (
     assign flipped_y[0] = add_four(x >> SHIFT, x >> (SHIFT + 1), 1'b0, y >> (2 * SHIFT + 1), 1'b0, y, 1'b1);
     assign next_y[1] = add_four(x >> SHIFT, x >> (SHIFT + 1), 1'b1, y >> (2 * SHIFT + 1), 1'b1, y, 1'b1);
     assign flipped_y[1] = add_four(y, x >> SHIFT, 1'b1, x >> (SHIFT + 1), 1'b0, y >> (2 * SHIFT + 1), 1'b0);
-    assign magnitude[0] = next_y[0][15] ? flipped_y[0] : next_y[0];
-    assign magnitude[1] = next_y[1][15] ? flipped_y[1] : next_y[1];
+    // Pick the positive sum in one step with the turn. The low half looks at the signs of the sums and
+    // the high half at the signs of their negations, so that no sign drives the whole word.
+    assign pick_low  = {turn & next_y[1][15], turn & !next_y[1][15],
+                        !turn & next_y[0][15], !turn & !next_y[0][15]};
+    assign pick_high = {turn & !flipped_y[1][15], turn & flipped_y[1][15],
+                        !turn & !flipped_y[0][15], !turn & flipped_y[0][15]};
+
+    assign magnitude[7:0] = ({8{pick_low[3]}} & flipped_y[1][7:0]) | ({8{pick_low[2]}} & next_y[1][7:0])
+                          | ({8{pick_low[1]}} & flipped_y[0][7:0]) | ({8{pick_low[0]}} & next_y[0][7:0]);
+    assign magnitude[14:8] = ({7{pick_high[3]}} & flipped_y[1][14:8]) | ({7{pick_high[2]}} & next_y[1][14:8])
+                           | ({7{pick_high[1]}} & flipped_y[0][14:8]) | ({7{pick_high[0]}} & next_y[0][14:8]);
 
     always_ff @(posedge clk) begin
       stage_x[stage+1] <= next_x[turn][14:0];
-      stage_y[stage+1] <= magnitude[turn][14:0];
-      stage_negative[stage+1] <= stage_negative[stage] ^ turn ^ next_y[turn][15];
+      stage_y[stage+1] <= magnitude;
+      negative_partial[stage+1] <= stage_negative[stage] ^ turn;
+      negative_sign[stage+1] <= next_y[turn][15];
       steer_negative[stage+1] <= stage_negative[stage];
       steer_turn[stage+1] <= turn;
     end
