@@ -437,8 +437,11 @@ Finger selection
 While window 7 is written, the selector keeps the F taps with the largest
 \|E_I\| + \|E_Q\| of the 16-bit estimate, and among equal magnitudes the lower
 tap ranks first. Each finger holds its tap t\ :sub:`f` (7 bits) and
-h\ :sub:`f` = E[t\ :sub:`f`] >>> 4 (12 bits for I and for Q). fingers_valid
-pulses once all F are known, within 16 cycles after est_done.
+h\ :sub:`f` = E[t\ :sub:`f`] >>> 4 (12 bits for I and for Q). Finger 0 is the
+strongest. The selector takes the two taps of a cycle in three stages: it
+registers their magnitudes, compares them with the list as it will stand after
+the previous pair's insert, and inserts them a cycle later. fingers_valid
+pulses two cycles after est_done.
 
 Chip buffer
 -----------
