@@ -40,3 +40,13 @@ something.
      - not routed
      - 15,257
      - r01_four_fingers.rst
+   * - 2
+     - f383ec3, F = 4
+     - detailed placement
+     - +22.9 (met)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 15,200
+     - r02_selection_pipelined.rst

@@ -11,7 +11,7 @@ ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 testbench, constraints and the flow through detailed placement. The clock
 tree, routing, GDS and the whole sign-off run have not been done yet.
 
-<img src="runs/r01_placed.png" width="260" alt="cmsrx after detailed placement">
+<img src="runs/r02_placed.png" width="260" alt="cmsrx after detailed placement">
 
 ## Targets
 
@@ -20,16 +20,16 @@ SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period at SS (0.63 V, 100 C) | 941.1 ps | setup WNS -18.9 ps after detailed placement, before the clock tree (estimate) | run 1, 00b43f5 |
+| core_clk period at SS (0.63 V, 100 C) | 941.1 ps | setup met after detailed placement, worst slack +22.9 ps, before the clock tree (estimate) | run 2, f383ec3 |
 | Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput |
-| Cells | about 50,000, fingers 4 to 12 | 59,209 at four fingers (67,285 at eight) | runs 1 and 0 |
-| Utilization at start | 53% | 52.94% | run 1 |
-| SLVT share | at most 35% of instances | 10.7% after placement | run 1 |
+| Cells | about 50,000, fingers 4 to 12 | 58,292 at four fingers (67,285 at eight) | runs 2 and 0 |
+| Utilization at start | 53% | 52.98% | run 2 |
+| SLVT share | at most 35% of instances | 9.6% after placement | run 2 |
 | Signal layers | M1 to M7 | M2 to M7 set in the flow; not routed yet | flow/config.mk |
 | core_clk insertion and skew | 350 ps, 80 ps | not built yet | |
 | Lane clocks: insertion, spread, per-bit mismatch at SS and FF | 120 ps, 20 ps, 40 ps | not built yet | |
 | Static IR drop per rail | 3% | not run yet | |
-| Sign-off | SIGNOFF PASS | lock, design, bench and coverage pass; mutants 25 of 30 (bar 26) | signoff/pending |
+| Sign-off | SIGNOFF PASS | lock, design, bench and coverage pass; mutants 24 of 30 (bar 26) | signoff/pending |
 
 ## What is open
 
@@ -38,12 +38,12 @@ SRAMs' typical-only timing views are estimates.
   crossings, power, IR drop, DRC, LVS) have not been run.
 - The own scripts for the scan shift simulation, the four-state reset check,
   clock insertion and skew and the per-lane report are not written yet.
-- Mutants: 25 of 30 caught, against a bar of 26. The survivors and why no
+- Mutants: 24 of 30 caught on the current draw, against a bar of 26. The survivors and why no
   short test reaches them are in signoff/pending.
 - The locked limits have no port entry for hresetn, which the specification
   times as an AHB-Lite input; signoff's sdc check stays open on it
   (signoff/pending).
-- The synthesized count is 18% over the planned 50,000 cells even at four
+- The synthesized count is 17% over the planned 50,000 cells even at four
   fingers, the lowest setting.
 - The outline is not frozen; it follows the netlist until RTL freeze.
 
