@@ -45,6 +45,7 @@ signoff-function:
 	$(SIGNOFF) run signoff/cmsrx.toml --only lock,design,bench,mutants
 
 -include flow/flow.mk
+include checks/checks.mk
 
 # The checks that CI runs, from a clean build folder
 ci-checks:
