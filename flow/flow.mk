@@ -75,3 +75,60 @@ flow-timing:
 flow-picture:
 	$(FLOW_KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_REPORTS)/placed.def --out $(FLOW_REPORTS)/placed.png \
 	  --lef $(FLOW_LEFS)
+
+# Stages after placement, each from the previous saved database
+# The stock metrics trace paths from every input, and test_mode selects the
+# clocks ahead of the port delays' reference pins, so stage_report.tcl
+# replaces them.
+ORFS_LATE = $(ORFS) SKIP_REPORT_METRICS=1
+
+.PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-report
+
+# Build the clock trees and repair timing against them
+flow-cts:
+	$(ORFS_LATE) do-4_1_cts do-4_cts
+
+# Route globally, with repair on the routed parasitics and antenna repair
+flow-grt:
+	$(ORFS_LATE) do-5_1_grt
+
+# Route in detail and fill the rows
+flow-route:
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Write the final database, extract and stream the GDS
+flow-final:
+	$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_LATE) do-gds
+
+# Report a saved stage at each corner, one corner to a session
+FLOW_STAGE ?= cts
+FLOW_STAGE_cts = 4_cts.odb 4_cts.sdc placement
+FLOW_STAGE_grt = 5_1_grt.odb 5_1_grt.sdc global_routing
+FLOW_STAGE_final = 6_final.odb 6_final.sdc spef
+FLOW_STAGE_SETTINGS = $(or $(FLOW_STAGE_$(FLOW_STAGE)),$(error unknown FLOW_STAGE $(FLOW_STAGE)))
+
+flow-report:
+	for corner in slow fast; do \
+	  REPORT_ODB=$(word 1,$(FLOW_STAGE_SETTINGS)) REPORT_SDC=$(word 2,$(FLOW_STAGE_SETTINGS)) \
+	  REPORT_PARASITICS=$(word 3,$(FLOW_STAGE_SETTINGS)) $(ORFS_LATE) run CORNERS=$$corner \
+	  RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=report_$(FLOW_STAGE)_$$corner || exit 1; \
+	done
+	grep -h "^figure\|^lane" $(FLOW_WORK)/logs/asap7/cmsrx/base/report_$(FLOW_STAGE)_*.log \
+	  > $(FLOW_REPORTS)/$(FLOW_STAGE)_figures.txt
+	cat $(FLOW_REPORTS)/$(FLOW_STAGE)_figures.txt
+
+# Draw the routed design
+flow-picture-routed:
+	$(FLOW_KLAYOUT_PYTHON) flow/picture.py --routing --def $(FLOW_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS) --out $(FLOW_REPORTS)/routed.png
+
+# Summarize global-route overflow, router violations and antennas from the logs
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/cmsrx/base
+flow-route-summary:
+	@echo "global route, $(FLOW_LOGS)/5_1_grt.log"
+	@grep -A12 "Final congestion report" $(FLOW_LOGS)/5_1_grt.log | grep -E "^(Layer|M[0-9]|Total)"
+	@grep -h "ANT-0002\|ANT-0001" $(FLOW_LOGS)/5_1_grt.log | tail -1
+	@echo "detailed route, $(FLOW_LOGS)/5_2_route.log"
+	@grep "Number of violations" $(FLOW_LOGS)/5_2_route.log | tail -1
+	@grep -h "ANT-0002\|ANT-0001" $(FLOW_LOGS)/5_2_route.log | tail -1

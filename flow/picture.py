@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a placed cmsrx, from its DEF."""
+"""Picture of a placed or routed cmsrx, from its DEF."""
 
 import argparse
 import re
@@ -36,13 +36,88 @@ def lef_sizes(paths):
     return sizes
 
 
+# Signal layer and colour of each routing layer
+ROUTING = [
+    ("M2", 0x4f81bd),
+    ("M3", 0x9bbb59),
+    ("M4", 0xf79646),
+    ("M5", 0x8064a2),
+    ("M6", 0x4bacc6),
+    ("M7", 0xc0504d),
+]
+
+
+def render(layout, kinds, die, args):
+    view = lay.LayoutView()
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for index, (name, fill, frame, dither) in enumerate(kinds):
+        node = lay.LayerPropertiesNode()
+        node.source = "%d/0@1" % (index + 1)
+        node.fill_color = fill
+        node.frame_color = frame
+        node.dither_pattern = dither
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.max_hier()
+    view.zoom_fit()
+    height = int(args.size * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(args.out, args.size, height)
+    print("picture: wrote %s (%d x %d)" % (args.out, args.size, height))
+
+
+def draw_routing(args, text):
+    # Read the routed DEF with its LEFs, keeping supply wires apart
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = args.lef
+    config.read_lef_with_def = False
+    config.special_routing_suffix = ".SPECIAL"
+    source = db.Layout()
+    source.read(args.def_file, options)
+    top = source.top_cell()
+    print("picture: read %s" % args.def_file)
+
+    # Copy the signal wires and the macro outlines onto numbered layers
+    layout = db.Layout()
+    layout.dbu = source.dbu
+    cell = layout.create_cell("cmsrx")
+    names = {info.name: index for index, info in zip(source.layer_indexes(), source.layer_infos())}
+    kinds = [("die", 0xffffff, 0x808080, 1), ("macro", 0xf4b183, 0x8b4513, 0)]
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    scale = source.dbu * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [round(v / scale) for v in die]
+    cell.shapes(layout.layer(1, 0)).insert(db.Box(*die))
+    macros = layout.layer(2, 0)
+    for inst in top.each_inst():
+        if inst.cell.name in MACROS:
+            cell.shapes(macros).insert(inst.bbox())
+    for index, (name, colour) in enumerate(ROUTING):
+        if name not in names:
+            raise SystemExit("picture: no %s wires in %s" % (name, args.def_file))
+        wires = db.Region(top.begin_shapes_rec(names[name]))
+        cell.shapes(layout.layer(index + 3, 0)).insert(wires)
+        kinds.append((name, colour, colour, 0))
+        print("picture: %s, %d shapes" % (name, wires.count()))
+    render(layout, kinds, die, args)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--size", type=int, default=800)
+    parser.add_argument("--routing", action="store_true", help="draw the signal wires of a routed DEF")
     args = parser.parse_args()
+    if args.routing:
+        with open(args.def_file) as handle:
+            text = handle.read(100000)
+        draw_routing(args, text)
+        return
     sizes = lef_sizes(args.lef)
     with open(args.def_file) as handle:
         text = handle.read()

@@ -1,0 +1,8 @@
+# Global routing hook
+
+# Reserve more of the lower layers
+# M2 and M3 carry the cells' pin access, so leaving them emptier at global
+# route shortens detailed routing.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20

@@ -1,0 +1,118 @@
+# Clock tree preparation
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set row_height [expr {round(0.270 * $dbu)}]
+
+# Find the clock mux behind each clock pin
+proc clock_mux_of {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    error "pre_cts: $port drives [llength $loads] pins, expected its clock mux alone"
+  }
+  return [[lindex $loads 0] getInst]
+}
+
+# Move each clock mux beside its pin and give it double drive
+# Placement pulls the muxes together, because they share the test_mode and
+# scan clock nets, which left core_clk's mux 65 um west of its pin. The
+# muxes, gates and buffers of the trees are SLVT, which takes about 50 ps
+# off core_clk's insertion delay at SS.
+set mux_master [$db findMaster AO21x2_ASAP7_75t_SL]
+set muxes {}
+foreach port {core_clk hclk lclk_i lclk_q} {
+  set mux [clock_mux_of $block $port]
+  lappend muxes $mux
+  $mux swapMaster $mux_master
+  lassign [[$block findBTerm $port] getFirstPinLocation] placed pin_x pin_y
+  lassign [$mux getLocation] x y
+  set width [[$mux getMaster] getWidth]
+  set height [[$mux getMaster] getHeight]
+  set target_x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set target_y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+  if {$distance > 10.0} {
+    $mux setLocation $target_x $target_y
+    puts "pre_cts: moved [$mux getName] of $port by [format %.1f $distance] um to its pin"
+  }
+}
+
+# Drive core_clk's trunk from a large buffer at the mux
+# The mux alone drove the 130 um trunk to the tree's root with a 176 ps
+# slew, which cost about 100 ps in the mux and the root buffer.
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set mux [clock_mux_of $block core_clk]
+set output [$mux findITerm Y]
+set trunk [$output getNet]
+$output disconnect
+set net [odb::dbNet_create $block core_clk_mux]
+$net setSigType CLOCK
+$output connect $net
+set trunk_buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_buffer]
+[$trunk_buffer findITerm A] connect $net
+[$trunk_buffer findITerm Y] connect $trunk
+lassign [$mux getLocation] x y
+$trunk_buffer setLocation [expr {$x + [[$mux getMaster] getWidth]}] [expr {$y - $row_height}]
+$trunk_buffer setPlacementStatus PLACED
+lappend muxes $trunk_buffer
+
+# Upsize the clock gates
+# An ICGx1 drove its gated tree's root with up to 161 ps of slew.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "pre_cts: $gates clock gates upsized to [$gate_master getName]"
+
+# Buffer scan_en
+source $::env(CMSRX_FLOW)/scan_enable_tree.tcl
+
+# Take the SRAM clock pins off core_clk
+# They go back on the register tree after it is built, because the tree
+# builder would otherwise give the macros a tree of their own, clocked well
+# apart from the registers that talk to them.
+set ::cmsrx_sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm clk]
+  dict set ::cmsrx_sram_clocks [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+puts "pre_cts: [dict size $::cmsrx_sram_clocks] SRAM clock pins taken off their nets"
+
+# Take the lane capture flops off their lane clocks
+# They go back straight onto the lane's mux after the tree is built, so that
+# the tree builder balances only the FIFO write side.
+set ::cmsrx_capture_clocks {}
+foreach lane {i q} {
+  set group [$block findGroup lane_${lane}_capture]
+  if {$group eq "NULL"} { error "pre_cts: no lane_${lane}_capture group" }
+  set flops {}
+  foreach inst [$group getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} continue
+    lappend flops [$inst getName]
+    $pin disconnect
+  }
+  if {[llength $flops] != 13} {
+    error "pre_cts: lane $lane has [llength $flops] capture flops, expected 13"
+  }
+  dict set ::cmsrx_capture_clocks $lane $flops
+  puts "pre_cts: lane $lane, 13 capture flops taken off [[[[clock_mux_of $block lclk_$lane] findITerm Y] getNet] getName]"
+}
+
+# Legalize the new cells and lock the muxes and the trunk buffer
+# The tree builder moves a clock gate to the centre of its sinks, and would
+# take each mux, which it treats as one, away from its pin.
+global_connect
+detailed_placement
+foreach mux $muxes {
+  $mux setPlacementStatus LOCKED
+}
