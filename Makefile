@@ -8,7 +8,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 TB_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv
 RUNS := workload throughput core_reset bus_reset lanes backpressure overflow bad_header spread full_scale slow_estimate phase_drift
 
-.PHONY: all cases check-cases check-model bench lint ci ci-checks signoff-function
+.PHONY: all cases check-cases check-model bench lint ci ci-checks signoff signoff-function
 
 all: bench
 
@@ -46,6 +46,14 @@ signoff-function:
 
 -include flow/flow.mk
 include checks/checks.mk
+
+# Rebuild everything from the committed files to GDS, then run sign-off and the own checks
+FINAL_RESULTS = build/flow/results/asap7/cmsrx/base
+signoff:
+	$(MAKE) flow-place flow-cts flow-grt flow-route flow-final FLOW_CORES=$(THREADS)
+	$(MAKE) checks CHECKS_PLACED_ODB=$(FINAL_RESULTS)/6_final.odb CHECKS_TREE_ODB=$(FINAL_RESULTS)/6_final.odb \
+	  CHECKS_SPEF=$(FINAL_RESULTS)/6_final.spef
+	$(SIGNOFF) run signoff/cmsrx.toml -j $(THREADS)
 
 # The checks that CI runs, from a clean build folder
 ci-checks:

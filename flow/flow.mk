@@ -82,7 +82,7 @@ flow-picture:
 # replaces them.
 ORFS_LATE = $(ORFS) SKIP_REPORT_METRICS=1
 
-.PHONY: flow-cts flow-grt flow-route flow-final flow-gds flow-report
+.PHONY: flow-cts flow-grt flow-route flow-final flow-report flow-picture-routed flow-route-summary
 
 # Build the clock trees and repair timing against them
 flow-cts:
@@ -96,10 +96,12 @@ flow-grt:
 flow-route:
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Write the final database, extract and stream the GDS
+# Write the final database, extract and stream the GDS, then give every
+# instance a name of its own and tie the late cells' supplies
 flow-final:
 	$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_LATE) do-gds
+	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb $(FLOW_OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/final_names.tcl
 
 # Report a saved stage at each corner, one corner to a session
 FLOW_STAGE ?= cts
@@ -128,7 +130,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/cmsrx/base
 flow-route-summary:
 	@echo "global route, $(FLOW_LOGS)/5_1_grt.log"
 	@grep -A12 "Final congestion report" $(FLOW_LOGS)/5_1_grt.log | grep -E "^(Layer|M[0-9]|Total)"
-	@grep -h "ANT-0002\|ANT-0001" $(FLOW_LOGS)/5_1_grt.log | tail -1
+	@grep -h "ANT-0002\|ANT-0001" $(FLOW_LOGS)/5_1_grt.log | tail -2
 	@echo "detailed route, $(FLOW_LOGS)/5_2_route.log"
 	@grep "Number of violations" $(FLOW_LOGS)/5_2_route.log | tail -1
-	@grep -h "ANT-0002\|ANT-0001" $(FLOW_LOGS)/5_2_route.log | tail -1
+	@grep -h "ANT-0002\|ANT-0001" $(FLOW_LOGS)/5_2_route.log | tail -2

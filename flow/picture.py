@@ -75,7 +75,7 @@ def draw_routing(args, text):
     config = options.lefdef_config
     config.lef_files = args.lef
     config.read_lef_with_def = False
-    config.special_routing_suffix = ".SPECIAL"
+    config.special_routing_datatype = config.routing_datatype + 100
     source = db.Layout()
     source.read(args.def_file, options)
     top = source.top_cell()
@@ -85,16 +85,23 @@ def draw_routing(args, text):
     layout = db.Layout()
     layout.dbu = source.dbu
     cell = layout.create_cell("cmsrx")
-    names = {info.name: index for index, info in zip(source.layer_indexes(), source.layer_infos())}
+    names = {}
+    for index, info in zip(source.layer_indexes(), source.layer_infos()):
+        if info.datatype == config.routing_datatype:
+            for name in info.name.split(";"):
+                names[name] = index
     kinds = [("die", 0xffffff, 0x808080, 1), ("macro", 0xf4b183, 0x8b4513, 0)]
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     scale = source.dbu * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [round(v / scale) for v in die]
     cell.shapes(layout.layer(1, 0)).insert(db.Box(*die))
     macros = layout.layer(2, 0)
+    sizes = lef_sizes(args.lef)
     for inst in top.each_inst():
         if inst.cell.name in MACROS:
-            cell.shapes(macros).insert(inst.bbox())
+            width, height = sizes[inst.cell.name]
+            outline = db.Box(0, 0, round(width / source.dbu), round(height / source.dbu))
+            cell.shapes(macros).insert(outline.transformed(inst.trans))
     for index, (name, colour) in enumerate(ROUTING):
         if name not in names:
             raise SystemExit("picture: no %s wires in %s" % (name, args.def_file))

@@ -92,6 +92,7 @@ dict for {name net_name} $::cmsrx_sram_clocks {
 # so each data bit gets a second buffer after its input buffer, to keep its
 # pin-to-flop delay within 40 ps of the clock's at SS and FF.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set delay_buffers {}
 foreach lane {i q} {
   set mux [[lindex [[[$block findBTerm lclk_$lane] getNet] getITerms] 0] getInst]
   set root [[$mux findITerm Y] getNet]
@@ -113,12 +114,18 @@ foreach lane {i q} {
     lassign [$flop getLocation] x y
     $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     $group addInst $buffer
+    lappend delay_buffers $buffer
   }
   puts "post_cts: lane $lane, 13 capture flops on [$root getName] and 13 data delay buffers"
 }
+
+# Tie the new cells' supplies, then keep repair off the delay buffers
+# global_connect skips cells marked do-not-touch, so the mark comes after it.
 global_connect
+foreach buffer $delay_buffers {
+  $buffer setDoNotTouch 1
+}
 
 # Read the constraints again against the built tree
 # Port delays then count from the registers' mean clock arrival.

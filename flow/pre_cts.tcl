@@ -71,8 +71,9 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: $gates clock gates upsized to [$gate_master getName]"
 
-# Buffer scan_en
+# Buffer scan_en and the other ports that lack a buffer
 source $::env(CMSRX_FLOW)/scan_enable_tree.tcl
+source $::env(CMSRX_FLOW)/port_buffers.tcl
 
 # Take the SRAM clock pins off core_clk
 # They go back on the register tree after it is built, because the tree

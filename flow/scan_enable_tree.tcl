@@ -29,7 +29,7 @@ proc buffer_tiles {net tile master_name prefix} {
       incr total_x $x
       incr total_y $y
     }
-    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$index]
     set output [odb::dbNet_create $block ${prefix}_$index]
     foreach iterm $members {
       $iterm disconnect
@@ -57,6 +57,6 @@ set whole [expr {[$core dx] + [$core dy]}]
 buffer_tiles $port_net $whole BUFx24_ASAP7_75t_L scan_enable_centre
 buffer_tiles $port_net $whole BUFx24_ASAP7_75t_L scan_enable_root
 lassign [[$block findBTerm scan_en] getFirstPinLocation] placed x y
-[$block findInst scan_enable_root_0] setLocation $x [expr {[$core yMin] + round(1.0 * $dbu)}]
+[$block findInst scan_enable_root_buffer_0] setLocation $x [expr {[$core yMin] + round(1.0 * $dbu)}]
 global_connect
 puts "scan_enable_tree: $loads pins under [join $counts {, }] buffers and a centre and a root buffer"

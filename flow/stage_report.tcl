@@ -73,7 +73,7 @@ dict for {name pin} $sinks {
   lappend late $value
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend sram_late $value }
 }
-if {$missing} { puts "stage_report: $missing core_clk sinks have no clock arrival" }
+if {$missing} { error "stage_report: $missing core_clk sinks have no clock arrival" }
 lassign [spread $late] low high mean
 puts [format "figure %s core_clk_sinks %d" $corner [llength $late]]
 puts [format "figure %s core_clk_insertion_min_ps %.1f" $corner $low]
@@ -111,12 +111,13 @@ foreach lane {i q} {
 }
 
 # Count cells and the SLVT share
+# Fill and decap cells are left out, and tap cells are counted.
 set cells 0
 set slvt 0
 set kinds {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match fakeram* $master] || [string match FILLER* $master]} continue
+  if {[string match fakeram* $master] || [string match FILLER* $master] || [string match DECAP* $master]} continue
   incr cells
   if {[string match *_SL $master]} { incr slvt }
   foreach {kind pattern} {clock_buffers clkbuf_* hold_buffers hold* repair_buffers rebuffer*} {
