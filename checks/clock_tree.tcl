@@ -52,7 +52,7 @@ set ::clock_tree_built [expr {!$ideal}]
 read_sdc $::env(CHECK_SDC)
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted ($::env(CHECK_SPEF))"
+  set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
 } else {
   if {[info exists ::env(CHECK_WIRE_RC)] && $::env(CHECK_WIRE_RC) ne ""} {
     source $::env(CHECK_WIRE_RC)

@@ -902,45 +902,49 @@ are marked as estimates.
      - Run
    * - Cells after synthesis, with F
      - About 50,000, F from 4 to 12
-     -
-     -
+     - 58,292 at F = 4 (67,285 at F = 8)
+     - 2 (0)
    * - Core outline and utilization
      - 134 um x 188 um, 53%
-     -
-     -
+     - 143.046 um x 200.34 um, 52.98%
+     - 2
    * - Gap between the bank columns
      - 14 um or more, or pin access only
-     -
-     -
-   * - Setup and hold slack, ``func`` and ``shift``, SS and FF
+     - 14.04 um, with rows and taps
+     - 2
+   * - Setup and hold slack, ``func``, SS to FF (estimate)
      - 0 ps or more
-     -
-     -
-   * - core_clk insertion delay and skew
+     - setup +26.8 ps, hold +4.9 ps
+     - 3
+   * - Hold slack, ``shift``
+     - 0 ps or more
+     - -123 ps (open)
+     - 3
+   * - core_clk insertion delay and skew, SS and FF
      - 350 ps, 80 ps
-     -
-     -
-   * - Lane clock insertion, spread and mismatch, each lane, SS and FF
+     - 338.6 and 249.1 ps, 61.9 and 53.1 ps
+     - 3
+   * - Lane clock insertion, spread and mismatch, worst lane, SS and FF
      - 120 ps, 20 ps, 40 ps
-     -
-     -
+     - 59.9, 0.7, 14.5 ps and 34.5, 0.7, 11.4 ps
+     - 3
    * - SLVT share of instances
      - 35% or less
-     -
-     -
-   * - Static IR drop, each rail
+     - 9.7%
+     - 3
+   * - Static IR drop, each rail (estimate)
      - 3% or less
-     -
-     -
+     - 1.69%
+     - 3
    * - Throughput (chips_per_cycle)
      - 2 per cycle, sustained
-     -
-     -
+     - 2.0000
+     - bench run throughput
    * - Frequency loop latency
      - 18 cycles or fewer
-     -
-     -
+     - 16 cycles in the unit bench; at most 18 asserted on every update
+     - bench, every run
    * - Scan chain lengths
      - 16 chains
-     -
-     -
+     - 13 on core_clk of 844 or 845 flops, 136 on each lane clock, 232 on hclk
+     - 3

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow. Slack is setup at the SS corner, with
-placement parasitics before the clock tree and ideal clocks. Area is the
+placement parasitics and ideal clocks up to detailed placement, and with
+extracted parasitics and the built trees for a routed run. Area is the
 design area (cells and macros) that detailed placement reports. The records
 beside this file give the cause and the fix of each run that decided
 something.
@@ -50,3 +51,13 @@ something.
      - not routed
      - 15,200
      - r02_selection_pipelined.rst
+   * - 3
+     - placement of run 2 (f383ec3); tree, routing and GDS with the scripts of d5da9a3
+     - GDS and the whole sign-off
+     - +26.8 (func, SS)
+     - 0
+     - func +4.9 (FF); shift -123
+     - 0
+     - 0
+     - cells 9,905 (signoff), die 30,160
+     - r03_first_signoff.rst
