@@ -653,15 +653,24 @@ on scan_en.
    * - Lane FIFO words, one gate per entry
      - lclk_i, lclk_q
      - On a write to the entry
-   * - Correlator delay lines and adder pipeline
+   * - Correlator delay lines and adder pipeline, one gate per register group
      - core_clk
-     - While corr_hold is low
+     - On a valid pair while corr_hold is low
    * - Frequency loop
      - core_clk
-     - Until the SFD
+     - Until the SFD, and on a search start
+   * - Estimator data path, finger list entries, estimate port buffer
+     - core_clk
+     - While the stage holds new data
+   * - Chip buffer read slots and output pairs
+     - core_clk
+     - On a read into the slot
+   * - RAKE despreader delay lines, one gate per component and branch
+     - core_clk
+     - On a pair taken from the chip buffer
    * - RAKE finger registers
      - core_clk
-     - During the header
+     - From fingers_valid or the header start to the last byte
    * - Configuration registers
      - hclk
      - On a write
