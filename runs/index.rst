@@ -61,3 +61,13 @@ something.
      - 0
      - cells 9,905 (signoff), die 30,160
      - r03_first_signoff.rst
+   * - 4
+     - 941c7b3, from a clean checkout (make signoff)
+     - GDS, own checks and the whole sign-off
+     - +23.4 (func, SS)
+     - 0
+     - func met; shift -122
+     - 0
+     - 0
+     - cells 9,908 (signoff), die 30,160
+     - r04_make_signoff.rst

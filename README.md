@@ -8,7 +8,8 @@ and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
 **Status: not signed off.** The first whole sign-off run (run 3) gives
-SIGNOFF FAIL with 23 checks passed. Functional timing closes at every corner
+SIGNOFF FAIL with 23 checks passed, and `make signoff` from a clean checkout
+(run 4) reproduces it. Functional timing closes at every corner
 with extracted parasitics, and DRC, LVS, routing, IR drop, gate-level
 simulation and equivalence pass. What fails is listed under "What is open".
 
@@ -59,16 +60,16 @@ Each item stands in signoff/pending with its figure.
 - Lane port skew: each lane's capture flops are clocked about 107 ps (SS)
   ahead of the mean arrival of their clock, against 57.9 ps allowed, and their
   clock slew is 61.6 ps at TT against 60.
-- Slew on the scan-enable tree's leaves (up to 382 ps against 320), and 24
-  unbuffered scan ports in run 3 (the flow buffers them since 941c7b3).
+- Slew on the scan-enable tree's leaves (up to 375 ps against 320 in run 4).
 - Mutants: 24 of 30 caught on the current draw, against a bar of 26, with the
   reason for each survivor.
 - The locked limits have no port entry for hresetn, which the specification
   times as an AHB-Lite input; signoff's sdc check stays open on it.
 - The synthesized count is 17% over the planned 50,000 cells even at four
   fingers, the lowest setting.
-- `make signoff` from a clean checkout (run 4) had not finished when these
-  figures were written.
+- `make signoff` from a clean checkout (run 4, commit 941c7b3) rebuilt
+  everything in about 85 minutes; the own checks pass and sign-off gives the
+  same misses as run 3, without the unbuffered ports.
 
 ## Layout of the repository
 
