@@ -323,6 +323,12 @@ uncorrectable.
 
 The payload length is L = B[0] + 256 B[1], in units of 64 chips.
 
+The first beat of a header is offered within a bounded time after the lanes
+deliver the last chip that its latest finger despreads. The time is the RAKE's
+latency plus the decoder's, which depends on the outcome, so a header flagged
+for the degree of its locator comes out before a clean one. Both are given in
+*Nidd-CMSRX specification*, RAKE and phase tracker and RS decoder.
+
 
 Registers
 =========

@@ -436,7 +436,8 @@ Finger selection
 
 While window 7 is written, the selector keeps the F taps with the largest
 \|E_I\| + \|E_Q\| of the 16-bit estimate, and among equal magnitudes the lower
-tap ranks first. Each finger holds its tap t\ :sub:`f` (7 bits) and
+tap ranks first. The block is built with F = 4, the value set after the first
+synthesis. Each finger holds its tap t\ :sub:`f` (7 bits) and
 h\ :sub:`f` = E[t\ :sub:`f`] >>> 4 (12 bits for I and for Q). Finger 0 is the
 strongest. The selector takes the two taps of a cycle in three stages: it
 registers their magnitudes, compares them with the list as it will stand after
@@ -505,8 +506,38 @@ psi is in units of 2\ :sup:`-12` turn and starts at 0.
 
 The tracker follows a residual frequency of up to 2\ :sup:`-9` turn per symbol,
 which is 52.7 kHz at 27 Msymbol/s. Widths and rounding inside the RAKE are left
-to the RTL, and only the decisions are specified. The bits go to the RS decoder
-as bytes, LSB first. The finger registers are clock-gated outside the header.
+to the RTL, and only the decisions are specified. Rounding must keep a zero
+term zero, so a symbol in which every product D\ :sub:`f`\ [m] conj(h\ :sub:`f`)
+is zero gives z[m] = 0, decides a 0 and leaves psi unchanged. The bits go to
+the RS decoder as bytes, LSB first. The finger registers are clock-gated
+outside the header.
+
+The last chip that the RAKE despreads is stream chip 18,943 + t, where t is the
+latest tap among the fingers. With the lanes at 864 MHz and no valid-low words
+in the header, the RAKE passes the 33rd byte to the decoder 44 to 61 core
+cycles after the later of the two lane clock edges that capture that chip.
+
+.. list-table:: RAKE latency from the last chip to the 33rd byte
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Core cycles
+   * - Capture, FIFO crossing, pairing and derotation
+     - 8 to 10
+   * - Chip buffer write and RAKE read
+     - 6 to 10
+   * - Despreader, finger products and the combiner's settling time (F + 12)
+     - 16
+   * - Decision, with 0 to 11 normalizing shifts, 11 CORDIC steps and the resolve
+     - 14 to 25
+   * - Total
+     - 44 to 61
+
+The number of normalizing shifts depends on the magnitude of the last symbol's
+sum, and the first two stages on the phase of the lane clocks against core_clk.
+The ranges of the first two stages are those seen in the bench runs with about
+a cycle of margin, and the other two follow from the RTL.
 
 RS decoder
 ----------
@@ -517,8 +548,29 @@ is the 17 information bytes, the number of corrected bytes (0 to 8) and an
 uncorrectable flag. A word is uncorrectable when the locator has a degree above
 8, or when the number of roots that the Chien search finds among the 33
 positions differs from that degree. The bytes are then passed on as received.
-The result is ready at most 400 cycles after the 33rd byte, and it goes to the
-header port whether the header is correctable or not.
+
+Berlekamp-Massey takes three cycles for each of the 16 syndromes and eight more
+for the evaluator. A locator of degree above 8 flags the word at once.
+Otherwise a first Chien pass counts the roots over the 33 positions, and a
+count that differs from the degree flags the word. A correctable word takes a
+second pass over the 17 information positions, in which each root waits 8
+cycles for Forney. The result goes to the header port whether the header is
+correctable or not. The first header beat is offered the following number of
+core cycles after the edge at which the RAKE passes the 33rd byte, where k is
+the number of corrected bytes among B[0] to B[16].
+
+.. list-table:: Decoding time from the 33rd byte to the first header beat
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Outcome
+     - Core cycles
+   * - Locator degree above 8
+     - 62
+   * - Root count differs from the degree
+     - 96
+   * - Correctable, k information bytes corrected
+     - 113 + 8k
 
 Frame control
 -------------
@@ -953,6 +1005,10 @@ are marked as estimates.
      - 18 cycles or fewer
      - 16 cycles in the unit bench; at most 18 asserted on every update
      - bench, every run
+   * - Header latency, last chip to the 33rd byte
+     - 44 to 61 cycles
+     - 51.4 to 54.4 cycles
+     - bench, every run with the lanes at 864 MHz
    * - Scan chain lengths
      - 16 chains
      - 13 on core_clk of 844 or 845 flops, 136 on each lane clock, 232 on hclk

@@ -9,7 +9,7 @@ import channel
 import lanes
 import receiver
 import reed_solomon
-from frame import CES_SIGNS, Frame, rotate
+from frame import CES_SIGNS, ERASURES, Frame, rotate
 from golay import A128, B128, A64, B64, aperiodic_correlation
 
 results = {"passed": 0, "failed": 0}
@@ -30,6 +30,7 @@ def check_golay():
     total = aperiodic_correlation(A64, A64) + aperiodic_correlation(B64, B64)
     check("a64/b64 complementary", total[63] == 128 and not np.any(np.delete(total, 63)))
     check("a128 halves are -a64 and b64", np.array_equal(A128, np.concatenate([-A64, B64])))
+    check("erased symbols correlate to zero with a64", all(np.dot(A64, symbol) == 0 for symbol in ERASURES))
 
 
 def check_reed_solomon():
@@ -42,19 +43,25 @@ def check_reed_solomon():
     # Correct 0..8 byte errors, flag 9..12
     for errors in range(13):
         good = 0
+        timed = 0
         for _ in range(40):
             info = [int(x) for x in rng.integers(0, 256, 17)]
             codeword = reed_solomon.encode(info)
             received = list(codeword)
-            for position in rng.choice(33, errors, replace=False):
+            positions = rng.choice(33, errors, replace=False)
+            for position in positions:
                 received[position] ^= int(rng.integers(1, 256))
             decoded, corrected, uncorrectable = reed_solomon.decode(received)
+            cycles = receiver.header_decode_cycles(received)
             if errors <= 8:
                 good += (not any(reed_solomon.syndromes(codeword)) and codeword[:17] == info
                          and decoded == info and corrected == errors and not uncorrectable)
+                timed += cycles == 113 + 8 * sum(int(p) < 17 for p in positions)
             else:
                 good += uncorrectable and decoded == received[:17]
-        check("RS(33,17) with %d byte errors" % errors, good == 40, "%d of 40" % good)
+                timed += cycles in (62, 96)
+        check("RS(33,17) with %d byte errors" % errors, good == 40 and timed == 40,
+              "%d of 40 decoded, %d of 40 timed" % (good, timed))
 
 
 def check_ces():

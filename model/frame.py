@@ -14,6 +14,10 @@ HEADER_LENGTH = 64 * HEADER_BITS
 BLOCK_LENGTH = 64
 HEADER_MIDDLE = HEADER_LENGTH // 2
 
+# Symbols that correlate to zero with a64, a64 with half of its chips inverted
+ERASURES = [A64 * np.repeat([1, -1], 32), A64 * np.tile([1, -1], 32), A64 * np.tile([1, 1, -1, -1], 16),
+            A64 * np.tile(np.repeat([1, -1], 4), 8)]
+
 
 def ces_chips(signs=CES_SIGNS):
     fields = []
@@ -34,8 +38,11 @@ def codeword_bits(codeword):
     return [(byte >> bit) & 1 for byte in codeword for bit in range(8)]
 
 
-def header_chips(codeword):
-    return np.concatenate([(1 - 2 * bit) * A64 for bit in codeword_bits(codeword)])
+def header_chips(codeword, erased=()):
+    symbols = [(1 - 2 * bit) * A64 for bit in codeword_bits(codeword)]
+    for k, m in enumerate(erased):
+        symbols[m] = ERASURES[k % len(ERASURES)]
+    return np.concatenate(symbols)
 
 
 def inject_byte_errors(codeword, count, rng, positions=None, values=None):
@@ -61,6 +68,7 @@ class Frame:
                                                              error_values)
         self.payload = rng.choice([-1, 1], BLOCK_LENGTH * length)
 
+        self.erased = []
         parts = [np.tile(A128, nsync), -A128, ces_chips(ces_signs), header_chips(self.sent), self.payload]
         self.chips = np.concatenate(parts).astype(np.int64)
 

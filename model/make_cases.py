@@ -12,7 +12,7 @@ import lanes
 import receiver
 import reed_solomon
 import replay
-from frame import HEADER_MIDDLE, Frame, header_chips, rotate
+from frame import HEADER_MIDDLE, Frame, codeword_bits, header_chips, rotate
 from golay import A128
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -213,11 +213,16 @@ class Case:
             fw = 0
         if fw & 0x80000:
             fw |= 0xFFF00000
-        decoded, corrected, uncorrectable = reed_solomon.decode(frame.sent)
-        if frame.errors <= reed_solomon.CORRECTABLE:
-            assert not uncorrectable and decoded == frame.info and corrected == frame.errors
+        # An erased symbol despreads to zero and decides a 0
+        received = list(frame.sent)
+        for m in frame.erased:
+            received[m // 8] &= ~(1 << (m % 8))
+        errors = sum(a != b for a, b in zip(received, frame.codeword))
+        decoded, corrected, uncorrectable = reed_solomon.decode(received)
+        if errors <= reed_solomon.CORRECTABLE:
+            assert not uncorrectable and decoded == frame.info and corrected == errors
         else:
-            assert uncorrectable, "%s: %d errors decode as correctable" % (self.name, frame.errors)
+            assert uncorrectable, "%s: %d errors decode as correctable" % (self.name, errors)
         frame.expected_header = receiver.header_beats(decoded, corrected, uncorrectable)
         frame.uncorrectable = uncorrectable
         taps = [0x80 | tap for tap in sorted(frame.taps)[:4]] + [0] * (4 - min(4, len(frame.taps)))
@@ -231,10 +236,10 @@ class Case:
             frame.flags,
             self.word(frame, 0),
             self.word(frame, frame.header_start),
-            frame.errors,
+            errors,
             sum(tap << (8 * k) for k, tap in enumerate(taps)),
             self.word(frame, len(frame) - 1),
-            0,
+            receiver.header_decode_cycles(received),
         ]
 
     def write(self):
@@ -372,7 +377,10 @@ def spread():
     lead(case)
     case.frame(2, {0: 0.6, 32: 1.0, 127: 0.6})
     case.fill(600)
-    case.frame(2, {12: 0.8, 32: 1.0})
+
+    # The earlier path sits on an odd tap and outranks every tap before it, so it holds finger 0 until
+    # the strongest path arrives
+    case.frame(2, {9: 0.8, 32: 1.0})
     tail(case)
     return case
 
@@ -412,6 +420,14 @@ def full_scale():
     case.config(CTRL, 1)
     case.fill(300)
     case.frame(1)
+
+    # Erase a header bit 0 in each of bytes 2 to 9. At 15 LSB and 45 degrees both rails derotate to
+    # exactly +-60, a multiple of 4, so the estimate has no rounding and only the path's finger has a weight.
+    case.fill(600)
+    frame = case.frame(1, amplitude=15.0, phase=np.pi / 4)
+    bits = codeword_bits(frame.sent)
+    frame.erased = [next(8 * byte + bit for bit in range(8) if not bits[8 * byte + bit]) for byte in range(2, 10)]
+    frame.chips[frame.header_start:frame.payload_start] = header_chips(frame.sent, frame.erased)
     tail(case)
     return case
 

@@ -129,6 +129,20 @@ def header_beats(info, corrected, uncorrectable):
     return beats
 
 
+def header_decode_cycles(received):
+    """Core cycles from the 33rd header byte to the first header beat."""
+    locator, length = reed_solomon.berlekamp_massey(reed_solomon.syndromes(received))
+    if length > reed_solomon.CORRECTABLE:
+        return 62
+    roots = [k for k in range(reed_solomon.CODE_BYTES)
+             if reed_solomon.evaluate_low_first(locator, reed_solomon.power(-(reed_solomon.CODE_BYTES - 1 - k))) == 0]
+    if len(roots) != length:
+        return 96
+
+    # Forney runs once for each root among the information bytes
+    return 113 + 8 * sum(k < reed_solomon.INFO_BYTES for k in roots)
+
+
 def chip_beat_count(length, uncorrectable):
     if uncorrectable or length == 0:
         return HEADER_BEATS

@@ -133,13 +133,15 @@ def replay(folder, finger_counts=(8, 4), report=print):
             position = chip_at_word(reset + 1)
             continue
         for finger_count in finger_counts:
-            (info, corrected, uncorrectable), _, _ = receiver.decode_header(stream, finger_count)
+            (info, corrected, uncorrectable), received, _ = receiver.decode_header(stream, finger_count)
             header = receiver.header_beats(info, corrected, uncorrectable)
             beats = receiver.chip_beat_count(length, uncorrectable)
-            verdict = "ok" if header == header_expected and beats == beats_expected else "MISMATCH"
-            report("%s F=%d header %s, corrected %d, uncorrectable %d, %d chip beats, %s" % (
+            cycles = receiver.header_decode_cycles(received)
+            verdict = "ok" if header == header_expected and beats == beats_expected and cycles == record[15] \
+                else "MISMATCH"
+            report("%s F=%d header %s, corrected %d, uncorrectable %d, %d chip beats, decoded in %d cycles, %s" % (
                 label, finger_count, " ".join("%08x" % b for b in header), corrected,
-                uncorrectable, beats, verdict))
+                uncorrectable, beats, cycles, verdict))
             if verdict != "ok":
                 failures += 1
 
