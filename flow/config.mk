@@ -87,12 +87,15 @@ export POST_CTS_TCL = $(CMSRX_FLOW)/post_cts.tcl
 # Hold is repaired with 15 ps to spare, for the gap between the flow's
 # estimated parasitics and the extracted ones.
 export HOLD_SLACK_MARGIN = 15
+# Scan input hops take a smaller margin of their own (scan_hold.tcl).
+export SCAN_HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(CMSRX_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CMSRX_FLOW)/post_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(CMSRX_FLOW)/layer_rc.tcl

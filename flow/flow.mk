@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
-.PHONY: flow-synth flow-scan-swap flow-outline flow-floorplan flow-gp flow-place flow-check flow-timing flow-picture
+.PHONY: flow-synth flow-scan-swap flow-outline flow-floorplan flow-gp flow-place flow-dp flow-check flow-timing flow-picture flow-picture-units
 
 # Synthesize
 flow-synth:
@@ -55,6 +55,10 @@ flow-gp: flow-floorplan
 flow-place: flow-gp
 	$(ORFS) $(FLOW_DP_STEPS)
 
+# Restart from the saved global placement
+flow-dp:
+	$(ORFS) $(FLOW_DP_STEPS)
+
 # Hold the placed design to the floorplan and scan targets
 FLOW_CHECK_ODB ?= 3_3_place_gp.odb
 flow-check:
@@ -76,6 +80,11 @@ flow-picture:
 	$(FLOW_KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_REPORTS)/placed.def --out $(FLOW_REPORTS)/placed.png \
 	  --lef $(FLOW_LEFS)
 
+# Draw the placed design with each cell coloured by its unit
+flow-picture-units:
+	$(FLOW_KLAYOUT_PYTHON) flow/picture.py --units --def $(FLOW_REPORTS)/placed.def --out $(FLOW_REPORTS)/placed_units.png \
+	  --lef $(FLOW_LEFS)
+
 # Stages after placement, each from the previous saved database
 # The stock metrics trace paths from every input, and test_mode selects the
 # clocks ahead of the port delays' reference pins, so stage_report.tcl
@@ -84,9 +93,15 @@ ORFS_LATE = $(ORFS) SKIP_REPORT_METRICS=1
 
 .PHONY: flow-cts flow-grt flow-route flow-final flow-report flow-picture-routed flow-route-summary
 
-# Build the clock trees and repair timing against them
+# Build the clock trees and repair timing against them, then balance
+# scan_clk across the domains and repair hold in shift
 flow-cts:
-	$(ORFS_LATE) do-4_1_cts do-4_cts
+	$(ORFS_LATE) do-4_1_cts
+	rm -f $(FLOW_RESULTS)/4_2_shift_hold.odb
+	SHIFT_INPUT_ODB=4_1_cts.odb SHIFT_OUTPUT_ODB=4_2_shift_hold.odb CMSRX_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(ORFS_LATE) do-4_cts
+	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 
 # Route globally, with repair on the routed parasitics and antenna repair
 flow-grt:
@@ -110,12 +125,14 @@ FLOW_STAGE_grt = 5_1_grt.odb 5_1_grt.sdc global_routing
 FLOW_STAGE_final = 6_final.odb 6_final.sdc spef
 FLOW_STAGE_SETTINGS = $(or $(FLOW_STAGE_$(FLOW_STAGE)),$(error unknown FLOW_STAGE $(FLOW_STAGE)))
 
+FLOW_REPORT_MODES ?= func shift
 flow-report:
-	for corner in slow fast; do \
+	for mode in $(FLOW_REPORT_MODES); do for corner in slow fast; do \
 	  REPORT_ODB=$(word 1,$(FLOW_STAGE_SETTINGS)) REPORT_SDC=$(word 2,$(FLOW_STAGE_SETTINGS)) \
-	  REPORT_PARASITICS=$(word 3,$(FLOW_STAGE_SETTINGS)) $(ORFS_LATE) run CORNERS=$$corner \
-	  RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=report_$(FLOW_STAGE)_$$corner || exit 1; \
-	done
+	  REPORT_PARASITICS=$(word 3,$(FLOW_STAGE_SETTINGS)) REPORT_MODE=$$mode CMSRX_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc \
+	  $(ORFS_LATE) run CORNERS=$$corner \
+	  RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=report_$(FLOW_STAGE)_$${mode}_$$corner || exit 1; \
+	done; done
 	grep -h "^figure\|^lane" $(FLOW_WORK)/logs/asap7/cmsrx/base/report_$(FLOW_STAGE)_*.log \
 	  > $(FLOW_REPORTS)/$(FLOW_STAGE)_figures.txt
 	cat $(FLOW_REPORTS)/$(FLOW_STAGE)_figures.txt

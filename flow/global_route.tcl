@@ -6,3 +6,8 @@
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
+
+# Keep the scan inputs out of the flow's hold repair
+# post_global_route.tcl repairs them at their own margin.
+source $::env(CMSRX_FLOW)/scan_hold.tcl
+hold_scan_inputs_off

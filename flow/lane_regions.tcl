@@ -82,3 +82,63 @@ foreach lane {i q} {
   puts "lane_regions: lane $lane, 13 capture flops and [dict size $buffers] input buffers fenced in x [expr {double([$core xMin]) / $dbu}] to\
     [expr {double([$core xMin] + $strip_width) / $dbu}], y [expr {double($y0) / $dbu}] to [expr {double($y1) / $dbu}] um"
 }
+
+# Fence each lane's FIFO write side beside its capture strip
+# Every register and clock gate on the lane clock sits within a few microns
+# of the capture flops, so that one short local tree reaches them all at
+# about the same time.
+set density 0.5
+foreach lane {i q} {
+  set capture [$block findGroup lane_${lane}_capture]
+  set captured {}
+  foreach inst [$capture getInsts] { dict set captured [$inst getName] 1 }
+  set loads [[[$block findBTerm lclk_$lane] getNet] getITerms]
+  if {[llength $loads] != 1} { error "lane_regions: lclk_$lane drives [llength $loads] pins, expected its clock mux" }
+  set mux [[lindex $loads 0] getInst]
+
+  # Collect the lane clock's registers and gates, and the registers behind each gate
+  set members {}
+  foreach output [$mux getITerms] {
+    if {![$output isOutputSignal]} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $captured [$inst getName]]} continue
+      dict set members [$inst getName] $inst
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal]} { dict set members [[$gated getInst] getName] [$gated getInst] }
+      }
+    }
+  }
+
+  # Size the fence to the members at half density, as tall as the capture strip
+  set area 0.0
+  dict for {name inst} $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set strip [lindex [[$capture getRegion] getBoundaries] 0]
+  set x0 [$strip xMax]
+  set y0 [$strip yMin]
+  set y1 [$strip yMax]
+  set site_width [expr {round(0.054 * $dbu)}]
+  set width [expr {int(ceil($area / $density / ($y1 - $y0) / $site_width)) * $site_width}]
+  set x1 [expr {$x0 + $width}]
+  set region [odb::dbRegion_create $block lane_${lane}_write]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region lane_${lane}_write]
+
+  # Move each member into the fence at its own height
+  set middle [expr {($x0 + $x1) / 2}]
+  dict for {name inst} $members {
+    lassign [$inst getLocation] x y
+    set y [expr {min(max($y, $y0), $y1 - [[$inst getMaster] getHeight])}]
+    set x [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
+    $group addInst $inst
+    $inst setLocation $x $y
+  }
+  puts "lane_regions: lane $lane, [dict size $members] write-side registers and gates fenced in x\
+    [expr {double($x0) / $dbu}] to [expr {double($x1) / $dbu}] um, [format %.1f [expr {$area / $dbu / $dbu}]] um2 of cells"
+}

@@ -86,38 +86,119 @@ dict for {name net_name} $::cmsrx_sram_clocks {
     [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
 }
 
-# Put each lane's capture flops straight on the lane clock mux
-# The mux output is the capture branch, and the tree that the builder made
-# from it is the FIFO write branch. The mux alone takes about 70 ps at SS,
-# so each data bit gets a second buffer after its input buffer, to keep its
-# pin-to-flop delay within 40 ps of the clock's at SS and FF.
+# Build each lane clock's tree by hand
+# The mux drives one root buffer beside it. The root drives a leaf buffer for
+# the capture flops, leaf buffers for the write side's other registers and
+# the FIFO's clock gates, so every lane register sits two cells below the
+# root. Each data bit gets two delay buffers beside its flop, to keep its
+# pin-to-flop delay within 40 ps of the capture flops' insertion at SS and FF.
+set root_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set capture_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set delay_stages 2
+set leaf_size 16
 set delay_buffers {}
+
+# Place a new cell at a point, inside a fence if it is given one
+proc place_in {inst x y group} {
+  if {$group ne "NULL"} {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set master [$inst getMaster]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    $group addInst $inst
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Drive a list of pins from a new buffer at their centre
+proc buffer_pins {name master input pins group} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  place_in $buffer [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}] $group
+  return $buffer
+}
+
 foreach lane {i q} {
   set mux [[lindex [[[$block findBTerm lclk_$lane] getNet] getITerms] 0] getInst]
-  set root [[$mux findITerm Y] getNet]
-  set group [$block findGroup lane_${lane}_capture]
-  foreach name [dict get $::cmsrx_capture_clocks $lane] {
-    set flop [$block findInst $name]
-    [$flop findITerm CLK] connect $root
+  set mux_net [[$mux findITerm Y] getNet]
+  set capture_group [$block findGroup lane_${lane}_capture]
+  set write_group [$block findGroup lane_${lane}_write]
+  set capture_names {}
+  foreach inst [$capture_group getInsts] { dict set capture_names [$inst getName] 1 }
 
-    # Delay the data bit beside its flop
-    set data [$flop findITerm D]
-    set input [$data getNet]
-    regsub -all {[^A-Za-z0-9_]} $name _ suffix
-    set buffer [odb::dbInst_create $block $delay_master lane_${lane}_delay_$suffix]
-    set net [odb::dbNet_create $block lane_${lane}_delayed_$suffix]
-    $data disconnect
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $data connect $net
-    lassign [$flop getLocation] x y
-    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
-    $buffer setPlacementStatus PLACED
-    $group addInst $buffer
-    lappend delay_buffers $buffer
+  # Root buffer beside the mux
+  set root [odb::dbInst_create $block $root_master lane_${lane}_clock_root_buffer]
+  set root_net [odb::dbNet_create $block lane_${lane}_clock_root]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $mux_net
+  [$root findITerm Y] connect $root_net
+  lassign [$mux getLocation] x y
+  place_in $root $x $y $write_group
+
+  # Sort the sinks into capture flops, clock gates and other registers
+  set captures {}
+  set gates {}
+  set others {}
+  foreach sink [dict get $::cmsrx_lane_sinks $lane] {
+    lassign $sink name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {[dict exists $capture_names $name]} {
+      lappend captures $iterm
+    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend others [list $iterm [lindex [[$iterm getInst] getLocation] 1]]
+    }
   }
-  puts "post_cts: lane $lane, 13 capture flops on [$root getName] and 13 data delay buffers"
+  if {[llength $captures] != 13} { error "post_cts: lane $lane has [llength $captures] capture flops, expected 13" }
+
+  # Gates on the root, the capture flops and the other registers on leaf buffers
+  foreach iterm $gates { $iterm connect $root_net }
+  buffer_pins lane_${lane}_clock_capture $capture_master $root_net $captures $capture_group
+  set others [lsort -integer -index 1 $others]
+  set leaves [expr {([llength $others] + $leaf_size - 1) / $leaf_size}]
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set pins {}
+    foreach entry [lrange $others [expr {$leaf * [llength $others] / $leaves}] [expr {($leaf + 1) * [llength $others] / $leaves - 1}]] {
+      lappend pins [lindex $entry 0]
+    }
+    buffer_pins lane_${lane}_clock_leaf_$leaf $leaf_master $root_net $pins $write_group
+  }
+  puts "post_cts: lane $lane, root buffer after [$mux getName], 13 capture flops on one leaf,    [llength $others] registers on $leaves leaves, [llength $gates] clock gates on the root"
+
+  # Delay each data bit beside its capture flop
+  foreach iterm $captures {
+    set flop [$iterm getInst]
+    set data [$flop findITerm D]
+    regsub -all {[^A-Za-z0-9_]} [$flop getName] _ suffix
+    lassign [$flop getLocation] x y
+    for {set stage 0} {$stage < $delay_stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $delay_master lane_${lane}_delay_${stage}_$suffix]
+      set net [odb::dbNet_create $block lane_${lane}_delayed_${stage}_$suffix]
+      set input [$data getNet]
+      $data disconnect
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      $data connect $net
+      place_in $buffer [expr {$x - ($delay_stages - $stage) * [[$buffer getMaster] getWidth]}] $y $capture_group
+      lappend delay_buffers $buffer
+    }
+  }
 }
 
 # Tie the new cells' supplies, then keep repair off the delay buffers
@@ -126,6 +207,9 @@ global_connect
 foreach buffer $delay_buffers {
   $buffer setDoNotTouch 1
 }
+
+# Stitch the chains again by clock leaf
+source $::env(CMSRX_FLOW)/scan_restitch.tcl
 
 # Read the constraints again against the built tree
 # Port delays then count from the registers' mean clock arrival.
@@ -137,7 +221,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+source $::env(CMSRX_FLOW)/scan_hold.tcl
+hold_scan_inputs_off
 repair_timing_helper
+repair_scan_hold
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

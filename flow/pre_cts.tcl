@@ -88,25 +88,21 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: [dict size $::cmsrx_sram_clocks] SRAM clock pins taken off their nets"
 
-# Take the lane capture flops off their lane clocks
-# They go back straight onto the lane's mux after the tree is built, so that
-# the tree builder balances only the FIFO write side.
-set ::cmsrx_capture_clocks {}
+# Take every sink off the lane clocks
+# post_cts.tcl builds each lane's tree by hand, one root buffer after the mux
+# and one level of leaf buffers and clock gates in the lane's fences, so the
+# capture flops and the FIFO write side are clocked at the same depth.
+set ::cmsrx_lane_sinks {}
 foreach lane {i q} {
-  set group [$block findGroup lane_${lane}_capture]
-  if {$group eq "NULL"} { error "pre_cts: no lane_${lane}_capture group" }
-  set flops {}
-  foreach inst [$group getInsts] {
-    set pin [$inst findITerm CLK]
-    if {$pin eq "NULL"} continue
-    lappend flops [$inst getName]
-    $pin disconnect
+  set net [[[clock_mux_of $block lclk_$lane] findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
   }
-  if {[llength $flops] != 13} {
-    error "pre_cts: lane $lane has [llength $flops] capture flops, expected 13"
-  }
-  dict set ::cmsrx_capture_clocks $lane $flops
-  puts "pre_cts: lane $lane, 13 capture flops taken off [[[[clock_mux_of $block lclk_$lane] findITerm Y] getNet] getName]"
+  dict set ::cmsrx_lane_sinks $lane $sinks
+  puts "pre_cts: lane $lane, [llength $sinks] clock pins taken off [$net getName]"
 }
 
 # Legalize the new cells and lock the muxes and the trunk buffer

@@ -1,7 +1,18 @@
 # Stage report
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
+if {$mode eq "func"} {
+  load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
+} else {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
+  set ::clock_tree_built 1
+  read_sdc $::env(CMSRX_SHIFT_SDC)
+  source $::env(CMSRX_FLOW)/shift_mode.tcl
+  source $::env(LAYER_PARASITICS_FILE)
+}
 set block [ord::get_db_block]
 set corner $::env(CORNERS)
 set_propagated_clock [all_clocks]
@@ -16,7 +27,7 @@ switch $::env(REPORT_PARASITICS) {
   }
   default { error "stage_report: unknown parasitics $::env(REPORT_PARASITICS)" }
 }
-puts "stage_report: $::env(REPORT_ODB) at $corner with $::env(REPORT_PARASITICS) parasitics"
+puts "stage_report: $::env(REPORT_ODB) in $mode at $corner with $::env(REPORT_PARASITICS) parasitics"
 
 # Report slack
 set setup [sta::worst_slack_cmd max]
@@ -25,14 +36,15 @@ set setup_tns [sta::total_negative_slack_cmd max]
 set hold_tns [sta::total_negative_slack_cmd min]
 set setup_count [sta::endpoint_violation_count max]
 set hold_count [sta::endpoint_violation_count min]
-puts [format "figure %s setup_wns_ps %.1f" $corner [sta::time_sta_ui $setup]]
-puts [format "figure %s setup_tns_ps %.1f" $corner [sta::time_sta_ui $setup_tns]]
-puts [format "figure %s setup_failing %d" $corner $setup_count]
-puts [format "figure %s hold_wns_ps %.1f" $corner [sta::time_sta_ui $hold]]
-puts [format "figure %s hold_tns_ps %.1f" $corner [sta::time_sta_ui $hold_tns]]
-puts [format "figure %s hold_failing %d" $corner $hold_count]
+puts [format "figure %s %s setup_wns_ps %.1f" $corner $mode [sta::time_sta_ui $setup]]
+puts [format "figure %s %s setup_tns_ps %.1f" $corner $mode [sta::time_sta_ui $setup_tns]]
+puts [format "figure %s %s setup_failing %d" $corner $mode $setup_count]
+puts [format "figure %s %s hold_wns_ps %.1f" $corner $mode [sta::time_sta_ui $hold]]
+puts [format "figure %s %s hold_tns_ps %.1f" $corner $mode [sta::time_sta_ui $hold_tns]]
+puts [format "figure %s %s hold_failing %d" $corner $mode $hold_count]
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+if {$mode ne "func"} exit
 
 # Return the latest arrival at a pin, of a rising edge or of either
 proc arrival {pin {edges rise}} {
@@ -105,6 +117,13 @@ foreach lane {i q} {
       $insertion $data $mismatch]
   }
   lassign [spread $insertions] low high mean
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks lclk_$lane] -clock_pins] {
+    lappend registers [expr {[arrival $pin] - $clock_start}]
+  }
+  lassign [spread $registers] register_low register_high register_mean
+  puts [format "figure %s lane_%s_registers %d, %.1f to %.1f ps, mean %.1f ps, capture flops %.1f ps from the mean" \
+    $corner $lane [llength $registers] $register_low $register_high $register_mean [expr {$mean - $register_mean}]]
   puts [format "figure %s lane_%s_insertion_max_ps %.1f" $corner $lane $high]
   puts [format "figure %s lane_%s_spread_ps %.1f" $corner $lane [expr {$high - $low}]]
   puts [format "figure %s lane_%s_mismatch_worst_ps %.1f" $corner $lane $worst_mismatch]
