@@ -88,7 +88,7 @@ export POST_CTS_TCL = $(CMSRX_FLOW)/post_cts.tcl
 # estimated parasitics and the extracted ones.
 export HOLD_SLACK_MARGIN = 15
 # Scan input hops take a smaller margin of their own (scan_hold.tcl).
-export SCAN_HOLD_SLACK_MARGIN = 5
+export SCAN_HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

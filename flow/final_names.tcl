@@ -21,6 +21,24 @@ foreach inst [$block getInsts] {
 }
 puts "final_names: renamed $renamed instances that shared a net's name"
 
+# Give each port's net the port's name
+# Repair can split a port's net and leave the port's name on the inner part,
+# and the written netlist then joins the two.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName] || [$bterm getSigType] in {POWER GROUND}} continue
+  set other [$block findNet [$bterm getName]]
+  if {$other ne "NULL"} {
+    set new_name "[$bterm getName]_core"
+    while {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} { append new_name _x }
+    $other rename $new_name
+  }
+  $net rename [$bterm getName]
+  incr renamed
+}
+puts "final_names: renamed $renamed port nets after their ports"
+
 # Tie the supply pins of cells added after the power grid
 # global_connect skips cells marked do-not-touch (the lane delay buffers), so
 # the mark is lifted around it.

@@ -103,20 +103,26 @@ flow-cts:
 	$(ORFS_LATE) do-4_cts
 	cp $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
 
-# Route globally, with repair on the routed parasitics and antenna repair
+# Route globally, with repair on the routed parasitics and antenna repair,
+# then repair hold in shift on the routed parasitics
 flow-grt:
 	$(ORFS_LATE) do-5_1_grt
+	rm -f $(FLOW_RESULTS)/5_1_grt_shift_hold.odb
+	SHIFT_STAGE=grt SHIFT_INPUT_ODB=5_1_grt.odb SHIFT_OUTPUT_ODB=5_1_grt_shift_hold.odb \
+	  CMSRX_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_shift_hold
+	cp $(FLOW_RESULTS)/5_1_grt_shift_hold.odb $(FLOW_RESULTS)/5_1_grt.odb
 
 # Route in detail and fill the rows
 flow-route:
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Write the final database, extract and stream the GDS, then give every
-# instance a name of its own and tie the late cells' supplies
+# Give every instance and port net a name of its own and tie the late cells'
+# supplies, then write the final database, extract and stream the GDS
 flow-final:
+	FINAL_ODB=$(FLOW_RESULTS)/5_route.odb $(FLOW_OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/final_names.tcl
 	$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_LATE) do-gds
-	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb $(FLOW_OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/final_names.tcl
 
 # Report a saved stage at each corner, one corner to a session
 FLOW_STAGE ?= cts

@@ -23,6 +23,7 @@ proc place_at_pin {buffer bterm} {
 }
 
 set added 0
+set buffers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -58,7 +59,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   place_at_pin $buffer $bterm
+  if {[$bterm getIoType] eq "OUTPUT"} { lappend buffers $buffer }
   incr added
 }
+# Tie the supplies, then keep repair from removing the output buffers
+# Setup repair took some out again, which left ports on logic. Input buffers
+# stay free, because hold repair must be able to buffer ahead of them.
 global_connect
+foreach buffer $buffers { $buffer setDoNotTouch 1 }
 puts "port_buffers: $added port buffers added"

@@ -45,9 +45,11 @@ proc output_net {block inst pin} {
 }
 
 # Join a chain's last flop to its scan-out port
-# The port is tied low in the RTL. A port buffer, if present, keeps its place
-# and takes the chain's end instead of the tie.
-proc drive_port {block port net} {
+# The port is tied low in the RTL. A buffer that drives the port alone keeps
+# its place and takes the chain's end instead. Without one, the port is joined
+# to the chain's end, or given a new buffer of buffer_master where that is set.
+# The port's old net may carry the port's name into the core, so it is renamed.
+proc drive_port {block port net {buffer_master ""}} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
   set driver "NULL"
@@ -56,38 +58,60 @@ proc drive_port {block port net} {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
   }
-  set tie "NULL"
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]] && [llength [$port_net getITerms]] == 1} {
-      set input [$inst findITerm A]
-      set old [$input getNet]
-      $input disconnect
-      $input connect $net
-      set port_net $old
-    } else {
-      $bterm disconnect
-      $bterm connect $net
-    }
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
-        set tie [$iterm getInst]
-      }
-    }
+  set old $port_net
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$port_net getITerms]] == 1} {
+    set buffer [$driver getInst]
+    set held [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+    $buffer setDoNotTouch $held
   } else {
-    if {$port_net ne "NULL"} { $bterm disconnect }
-    $bterm connect $net
+    if {$port_net ne "NULL"} {
+      $bterm disconnect
+      if {[$port_net getName] eq $port} { $port_net rename [unique_net_name $block "${port}_core"] }
+    }
+    if {$buffer_master eq ""} {
+      $bterm connect $net
+    } else {
+      regsub -all {[^A-Za-z0-9]+} $port _ base
+      set base [string trimright $base _]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] [unique_net_name $block ${base}_port_buffer]]
+      set outer [odb::dbNet_create $block $port]
+      $bterm connect $outer
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $outer
+      lassign [$bterm getFirstPinLocation] placed x y
+      set core [$block getCoreArea]
+      set master [$buffer getMaster]
+      $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setPlacementStatus PLACED
+      lappend ::cmsrx_port_buffers $buffer
+    }
   }
 
   # Remove a tie cell that now drives nothing
-  if {$tie ne "NULL"} {
-    set tie_net "NULL"
-    foreach iterm [$tie getITerms] {
-      if {[$iterm isOutputSignal]} { set tie_net [$iterm getNet] }
-    }
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+  if {$old eq "NULL"} return
+  foreach iterm [$old getITerms] {
+    set tie [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^TIE} [[$tie getMaster] getName]]} continue
+    if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
       odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tie_net
+      odb::dbNet_destroy $old
     }
+    return
   }
+}
+
+# Return a name that no net or instance has yet
+proc unique_net_name {block name} {
+  set candidate $name
+  set index 0
+  while {[$block findNet $candidate] ne "NULL" || [$block findInst $candidate] ne "NULL"} {
+    set candidate ${name}_[incr index]
+  }
+  return $candidate
 }

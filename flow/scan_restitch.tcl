@@ -155,6 +155,7 @@ dict for {clock insts} $flops_of {
 }
 
 # Stitch the chains again, numbered from west to east
+set ::cmsrx_port_buffers {}
 set report [open $::env(CMSRX_SCAN_REPORT) w]
 set index 0
 foreach chain [lsort -integer -index 0 $chains] {
@@ -169,7 +170,7 @@ foreach chain [lsort -integer -index 0 $chains] {
     set net [output_net $block $inst QN]
     puts $report "  [$inst getName]"
   }
-  drive_port $block "scan_out\[$index\]" $net
+  drive_port $block "scan_out\[$index\]" $net BUFx4f_ASAP7_75t_L
   incr index
 }
 close $report
@@ -185,3 +186,7 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
+
+# Tie the new port buffers' supplies and keep repair from removing them
+global_connect
+foreach buffer $::cmsrx_port_buffers { $buffer setDoNotTouch 1 }

@@ -15,7 +15,14 @@ set ::clock_tree_built 1
 read_sdc $::env(CMSRX_SHIFT_SDC)
 source $::env(CMSRX_FLOW)/shift_mode.tcl
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+set after_routing [expr {[info exists ::env(SHIFT_STAGE)] && $::env(SHIFT_STAGE) eq "grt"}]
+if {$after_routing} {
+  source $::env(CMSRX_FLOW)/global_route.tcl
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -55,6 +62,13 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Return the latest rising arrival at an instance's pin, in ps
+proc pin_arrival {inst pin} {
+  set found [sta::find_pin "[$inst getName]/$pin"]
+  if {$found eq "" || $found eq "NULL"} { error "shift_hold: no pin [$inst getName]/$pin" }
+  return [get_property $found arrival_max_rise]
+}
+
 # Find the mux pin that takes scan_clk, through at most four cells
 proc reaches_scan_clock {net depth} {
   foreach bterm [$net getBTerms] {
@@ -80,51 +94,90 @@ proc scan_clock_pin {mux} {
 }
 
 # Delay scan_clk into each shallower domain
-set chain_master [$db findMaster BUFx2_ASAP7_75t_L]
-set core_arrival [mean_arrival [dict get $domain_pins core_clk]]
-puts "shift_hold: core_clk registers at [format %.1f $core_arrival] ps in shift"
-foreach clock {lclk_i lclk_q hclk} {
-  set mux [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
-  set pin [scan_clock_pin $mux]
-  set before [mean_arrival [dict get $domain_pins $clock]]
-  set arrival $before
-  set stages 0
-  lassign [$mux getLocation] x y
-  set core [$block getCoreArea]
-  set step_x [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? 1 : -1}]
-  set step_y [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? 1 : -1}]
-  while {$core_arrival - $arrival > 12.0 && $stages < 40} {
-    set buffer [odb::dbInst_create $block $chain_master ${clock}_scan_delay_$stages]
-    set net [odb::dbNet_create $block ${clock}_scan_delayed_$stages]
-    $net setSigType CLOCK
-    set input [$pin getNet]
-    $pin disconnect
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation [expr {$x + $step_x * ($stages % 8 + 2) * [$chain_master getWidth]}] \
-      [expr {$y + $step_y * ($stages / 8 + 1) * [$chain_master getHeight]}]
-    $buffer setPlacementStatus PLACED
-    incr stages
-    estimate_parasitics -placement
-    set arrival [mean_arrival [dict get $domain_pins $clock]]
+# Each domain's tree is measured from its mux output, where the estimate
+# matches extraction well, and the chain from the scan clock gate's output
+# to the mux input is built up to the difference with the core's tree. The
+# long nets from the scan clock gate to the muxes are left out of the
+# balance, because their estimate was up to 190 ps off the extracted delay.
+if {!$after_routing} {
+  set chain_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set core_mux [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+  set core_tree [expr {[mean_arrival [dict get $domain_pins core_clk]] - [pin_arrival $core_mux Y]}]
+  puts "shift_hold: core_clk registers [format %.1f $core_tree] ps after their mux"
+  foreach clock {lclk_i lclk_q hclk} {
+    set mux [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+    set pin [scan_clock_pin $mux]
+    set gate "NULL"
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set gate $iterm }
+    }
+    set tree [expr {[mean_arrival [dict get $domain_pins $clock]] - [pin_arrival $mux Y]}]
+    set target [expr {$core_tree - $tree}]
+    set chain 0.0
+    set stages 0
+    lassign [$mux getLocation] x y
+    set core [$block getCoreArea]
+    set step_x [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? 1 : -1}]
+    set step_y [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? 1 : -1}]
+    while {$target - $chain > 10.0 && $stages < 40} {
+      set buffer [odb::dbInst_create $block $chain_master ${clock}_scan_delay_$stages]
+      set net [odb::dbNet_create $block ${clock}_scan_delayed_$stages]
+      $net setSigType CLOCK
+      set input [$pin getNet]
+      $pin disconnect
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+      $buffer setLocation [expr {$x + $step_x * ($stages % 8 + 2) * [$chain_master getWidth]}] \
+        [expr {$y + $step_y * ($stages / 8 + 1) * [$chain_master getHeight]}]
+      $buffer setPlacementStatus PLACED
+      incr stages
+      estimate_parasitics -placement
+      set chain [expr {[pin_arrival $mux [[$pin getMTerm] getName]] - [pin_arrival [$gate getInst] [[$gate getMTerm] getName]]}]
+    }
+    puts "shift_hold: $clock registers [format %.1f $tree] ps after their mux, [format %.1f $chain] ps of\
+      delay in $stages buffers ahead of it, [format %.1f $target] ps wanted"
   }
-  puts "shift_hold: $clock registers at [format %.1f $before] ps, [format %.1f $arrival] ps after $stages delay buffers"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
+
+# Widen the scan ports' hold budget by 60 ps in the flow
+# The ports count from the mean scan_clk arrival, which the flow estimated
+# up to 100 ps away from the extracted one relative to some domains.
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -min -60 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -min -60 [get_ports {scan_out[*]}]
 
 # Repair hold in shift
+# After global routing, the touched nets are routed again incrementally.
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+if {$after_routing} { global_route -start_incremental }
 source $::env(CMSRX_FLOW)/scan_hold.tcl
+
+# Hold repair only adds buffers, so the output port buffers' do-not-touch
+# mark is lifted while it runs. The lane delay buffers keep theirs.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && ![string match lane_*_delay_* [$inst getName]]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 hold_scan_inputs_off
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_scan_hold
+foreach inst $held { $inst setDoNotTouch 1 }
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+if {$after_routing} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
