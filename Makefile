@@ -50,15 +50,17 @@ include checks/checks.mk
 
 # Rebuild everything from the committed files to GDS, then run sign-off and the own checks
 FINAL_RESULTS = build/flow/results/asap7/cmsrx/base
-# The own checks, the sign-off and the views all run, and a miss in any of
-# them fails the target at the end.
+# The own checks, the views and their readback, and the sign-off all run,
+# and a miss in any of them fails the target at the end. The views come
+# before the sign-off, which holds the committed abstract equal to the built.
 signoff:
 	$(MAKE) flow-place flow-cts flow-grt flow-route flow-final FLOW_CORES=$(THREADS)
 	status=0; \
 	$(MAKE) -k checks CHECKS_PLACED_ODB=$(FINAL_RESULTS)/6_final.odb CHECKS_TREE_ODB=$(FINAL_RESULTS)/6_final.odb \
 	  CHECKS_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
-	$(SIGNOFF) run signoff/cmsrx.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) views VIEWS_THREADS=$(THREADS) || status=1; \
+	$(MAKE) check-views VIEWS_THREADS=$(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/cmsrx.toml -j $(THREADS) --record || status=1; \
 	exit $$status
 
 # The checks that CI runs, from a clean build folder

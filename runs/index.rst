@@ -71,3 +71,13 @@ something.
      - 0
      - cells 9,908 (signoff), die 30,160
      - r04_make_signoff.rst
+   * - 5
+     - flow of 4dc2b76 from global placement (RTL fb87f43)
+     - GDS; sign-off's slack, clocks and electrical only
+     - +14.3 (func, SS)
+     - 0
+     - func -1.3 (FF); shift -33.3 (SS)
+     - 0
+     - 0
+     - not measured (60,419 logic cells), die 30,160
+     - r05_closure_structures.rst

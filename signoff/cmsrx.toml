@@ -76,3 +76,8 @@ reason = "the slave answers every transfer with zero wait states and OKAY"
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "only htrans[1] matters: NONSEQ and SEQ are both transfers, IDLE and BUSY both are not"
+
+# The block's abstract, as handed off, must equal the one the flow builds
+[[rebuilt]]
+committed = "views/cmsrx.lef"
+built = "build/views/cmsrx.lef"
