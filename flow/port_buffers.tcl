@@ -63,8 +63,9 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 # Tie the supplies, then keep repair from removing the output buffers
-# Setup repair took some out again, which left ports on logic. Input buffers
-# stay free, because hold repair must be able to buffer ahead of them.
+# Setup repair took some out again, which left ports on logic. The net
+# between buffer and port is marked, not the buffer, so that repair can still
+# buffer the net ahead of it.
 global_connect
-foreach buffer $buffers { $buffer setDoNotTouch 1 }
+foreach buffer $buffers { [[$buffer findITerm Y] getNet] setDoNotTouch 1 }
 puts "port_buffers: $added port buffers added"

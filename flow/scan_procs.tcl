@@ -60,14 +60,10 @@ proc drive_port {block port net {buffer_master ""}} {
   }
   set old $port_net
   if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [llength [$port_net getITerms]] == 1} {
-    set buffer [$driver getInst]
-    set held [$buffer isDoNotTouch]
-    $buffer setDoNotTouch 0
-    set input [$buffer findITerm A]
+    set input [[$driver getInst] findITerm A]
     set old [$input getNet]
     $input disconnect
     $input connect $net
-    $buffer setDoNotTouch $held
   } else {
     if {$port_net ne "NULL"} {
       $bterm disconnect

@@ -189,4 +189,4 @@ foreach net [$block getNets] {
 
 # Tie the new port buffers' supplies and keep repair from removing them
 global_connect
-foreach buffer $::cmsrx_port_buffers { $buffer setDoNotTouch 1 }
+foreach buffer $::cmsrx_port_buffers { [[$buffer findITerm Y] getNet] setDoNotTouch 1 }

@@ -44,7 +44,18 @@ puts [format "figure %s %s hold_tns_ps %.1f" $corner $mode [sta::time_sta_ui $ho
 puts [format "figure %s %s hold_failing %d" $corner $mode $hold_count]
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
-if {$mode ne "func"} exit
+if {$mode ne "func"} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks scan_clk] -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || $value < -1e6} continue
+    set total [expr {$total + $value}]
+    incr count
+  }
+  puts [format "figure %s %s scan_clk_registers %d, mean insertion %.1f ps" $corner $mode $count [expr {$total / $count}]]
+  exit
+}
 
 # Return the latest arrival at a pin, of a rising edge or of either
 proc arrival {pin {edges rise}} {
