@@ -81,3 +81,13 @@ something.
      - 0
      - not measured (60,419 logic cells), die 30,160
      - r05_closure_structures.rst
+   * - 6
+     - flow of 8822b92 to the tree, 4b4f25e after it (RTL fb87f43)
+     - GDS, own checks, views and the whole sign-off
+     - +16.9 (func, SS)
+     - 0
+     - func +4.1 (FF); shift +4.1 (FF)
+     - 0
+     - 0
+     - cells 9,380 (signoff), die 30,160
+     - r06_closure.rst

@@ -1,82 +1,82 @@
 Lane capture timing at SS
 -------------------------
 
-Written by checks/clock_tree.tcl from run 3, with parasitics extracted (6_final.spef).
+Written by checks/clock_tree.tcl from run 6, with parasitics extracted (6_final.spef).
 Latest arrivals in ps, each from its own clock or data pin, with the derates of the functional constraints.
 Mismatch is the data delay less the clock insertion at the same flop.
-core_clk reaches its 10989 clock pins in 276.7 ps to 338.6 ps, a skew of 61.9 ps.
+core_clk reaches its 10989 clock pins in 279.7 ps to 339.9 ps, a skew of 60.2 ps.
 
 ====== ====================== ========= ========= ========
 Lane   Pin                        Clock      Data Mismatch
 ====== ====================== ========= ========= ========
-lclk_i lane_i_data[11]             59.3      45.2    -14.1
-lclk_i lane_i_data[10]             59.2      45.3    -14.0
-lclk_i lane_i_data[9]              59.1      45.4    -13.7
-lclk_i lane_i_data[8]              59.0      45.3    -13.7
-lclk_i lane_i_data[7]              58.8      45.4    -13.4
-lclk_i lane_i_data[6]              58.7      45.3    -13.3
-lclk_i lane_i_data[5]              58.6      45.3    -13.4
-lclk_i lane_i_data[4]              58.7      45.4    -13.3
-lclk_i lane_i_data[3]              58.9      45.3    -13.6
-lclk_i lane_i_data[2]              58.9      45.4    -13.6
-lclk_i lane_i_data[1]              59.0      45.5    -13.5
-lclk_i lane_i_data[0]              59.0      45.3    -13.7
-lclk_i lane_i_valid                59.3      45.5    -13.8
-lclk_q lane_q_data[11]             59.9      45.4    -14.5
-lclk_q lane_q_data[10]             59.8      45.3    -14.5
-lclk_q lane_q_data[9]              59.8      45.3    -14.5
-lclk_q lane_q_data[8]              59.6      45.3    -14.3
-lclk_q lane_q_data[7]              59.6      45.4    -14.2
-lclk_q lane_q_data[6]              59.4      45.4    -14.0
-lclk_q lane_q_data[5]              59.3      45.5    -13.8
-lclk_q lane_q_data[4]              59.4      45.3    -14.1
-lclk_q lane_q_data[3]              59.5      45.4    -14.1
-lclk_q lane_q_data[2]              59.6      45.4    -14.2
-lclk_q lane_q_data[1]              59.6      45.3    -14.3
-lclk_q lane_q_data[0]              59.7      45.4    -14.3
-lclk_q lane_q_valid                59.9      45.4    -14.5
+lclk_i lane_i_data[11]             83.8      66.0    -17.8
+lclk_i lane_i_data[10]             83.8      65.9    -17.9
+lclk_i lane_i_data[9]              83.7      65.9    -17.7
+lclk_i lane_i_data[8]              83.4      66.1    -17.3
+lclk_i lane_i_data[7]              83.3      65.9    -17.4
+lclk_i lane_i_data[6]              83.1      65.9    -17.2
+lclk_i lane_i_data[5]              83.1      66.1    -17.0
+lclk_i lane_i_data[4]              83.2      66.0    -17.2
+lclk_i lane_i_data[3]              83.4      66.1    -17.3
+lclk_i lane_i_data[2]              83.5      66.1    -17.4
+lclk_i lane_i_data[1]              83.5      66.0    -17.5
+lclk_i lane_i_data[0]              83.6      66.3    -17.2
+lclk_i lane_i_valid                83.8      65.8    -18.1
+lclk_q lane_q_data[11]             83.7      66.1    -17.6
+lclk_q lane_q_data[10]             83.6      65.9    -17.7
+lclk_q lane_q_data[9]              83.6      66.1    -17.5
+lclk_q lane_q_data[8]              83.5      66.2    -17.3
+lclk_q lane_q_data[7]              83.4      66.2    -17.1
+lclk_q lane_q_data[6]              83.2      66.0    -17.2
+lclk_q lane_q_data[5]              83.4      66.1    -17.3
+lclk_q lane_q_data[4]              83.5      66.0    -17.6
+lclk_q lane_q_data[3]              83.7      66.1    -17.6
+lclk_q lane_q_data[2]              83.8      66.0    -17.8
+lclk_q lane_q_data[1]              83.9      66.2    -17.7
+lclk_q lane_q_data[0]              83.9      66.4    -17.5
+lclk_q lane_q_valid                83.7      66.1    -17.6
 ====== ====================== ========= ========= ========
 
-lclk_i: insertion 59.3 ps, spread 0.7 ps, worst mismatch -14.1 ps
-lclk_q: insertion 59.9 ps, spread 0.6 ps, worst mismatch -14.5 ps
+lclk_i: insertion 83.8 ps, spread 0.8 ps, worst mismatch -18.1 ps
+lclk_q: insertion 83.9 ps, spread 0.7 ps, worst mismatch -17.8 ps
 Lane capture timing at FF
 -------------------------
 
-Written by checks/clock_tree.tcl from run 3, with parasitics extracted (6_final.spef).
+Written by checks/clock_tree.tcl from run 6, with parasitics extracted (6_final.spef).
 Latest arrivals in ps, each from its own clock or data pin, with the derates of the functional constraints.
 Mismatch is the data delay less the clock insertion at the same flop.
-core_clk reaches its 10989 clock pins in 196.0 ps to 249.1 ps, a skew of 53.1 ps.
+core_clk reaches its 10989 clock pins in 193.3 ps to 250.5 ps, a skew of 57.1 ps.
 
 ====== ====================== ========= ========= ========
 Lane   Pin                        Clock      Data Mismatch
 ====== ====================== ========= ========= ========
-lclk_i lane_i_data[11]             34.3      23.0    -11.3
-lclk_i lane_i_data[10]             34.3      23.0    -11.3
-lclk_i lane_i_data[9]              34.1      23.1    -11.0
-lclk_i lane_i_data[8]              34.0      23.1    -10.9
-lclk_i lane_i_data[7]              33.8      23.1    -10.7
-lclk_i lane_i_data[6]              33.6      23.1    -10.6
-lclk_i lane_i_data[5]              33.6      23.0    -10.6
-lclk_i lane_i_data[4]              33.7      23.1    -10.6
-lclk_i lane_i_data[3]              33.9      23.0    -10.8
-lclk_i lane_i_data[2]              33.9      23.1    -10.8
-lclk_i lane_i_data[1]              34.0      23.2    -10.8
-lclk_i lane_i_data[0]              34.0      23.0    -11.0
-lclk_i lane_i_valid                34.3      23.2    -11.2
-lclk_q lane_q_data[11]             34.4      23.1    -11.4
-lclk_q lane_q_data[10]             34.4      23.0    -11.3
-lclk_q lane_q_data[9]              34.3      23.0    -11.3
-lclk_q lane_q_data[8]              34.2      23.0    -11.2
-lclk_q lane_q_data[7]              34.1      23.1    -11.0
-lclk_q lane_q_data[6]              33.9      23.1    -10.8
-lclk_q lane_q_data[5]              33.8      23.1    -10.7
-lclk_q lane_q_data[4]              33.9      23.0    -10.9
-lclk_q lane_q_data[3]              34.0      23.1    -10.9
-lclk_q lane_q_data[2]              34.1      23.1    -11.0
-lclk_q lane_q_data[1]              34.2      23.1    -11.1
-lclk_q lane_q_data[0]              34.2      23.1    -11.1
-lclk_q lane_q_valid                34.5      23.1    -11.4
+lclk_i lane_i_data[11]             51.0      33.6    -17.5
+lclk_i lane_i_data[10]             51.0      33.5    -17.5
+lclk_i lane_i_data[9]              50.9      33.6    -17.3
+lclk_i lane_i_data[8]              50.6      33.6    -17.0
+lclk_i lane_i_data[7]              50.5      33.5    -16.9
+lclk_i lane_i_data[6]              50.2      33.5    -16.7
+lclk_i lane_i_data[5]              50.2      33.6    -16.6
+lclk_i lane_i_data[4]              50.4      33.6    -16.8
+lclk_i lane_i_data[3]              50.6      33.6    -17.0
+lclk_i lane_i_data[2]              50.7      33.6    -17.1
+lclk_i lane_i_data[1]              50.7      33.6    -17.2
+lclk_i lane_i_data[0]              50.8      33.7    -17.0
+lclk_i lane_i_valid                51.1      33.4    -17.6
+lclk_q lane_q_data[11]             50.8      33.6    -17.2
+lclk_q lane_q_data[10]             50.7      33.5    -17.2
+lclk_q lane_q_data[9]              50.7      33.6    -17.1
+lclk_q lane_q_data[8]              50.6      33.7    -16.9
+lclk_q lane_q_data[7]              50.4      33.7    -16.7
+lclk_q lane_q_data[6]              50.3      33.6    -16.7
+lclk_q lane_q_data[5]              50.4      33.6    -16.8
+lclk_q lane_q_data[4]              50.6      33.6    -17.1
+lclk_q lane_q_data[3]              50.8      33.6    -17.1
+lclk_q lane_q_data[2]              50.9      33.6    -17.4
+lclk_q lane_q_data[1]              51.1      33.7    -17.3
+lclk_q lane_q_data[0]              51.1      33.8    -17.3
+lclk_q lane_q_valid                50.8      33.7    -17.2
 ====== ====================== ========= ========= ========
 
-lclk_i: insertion 34.3 ps, spread 0.7 ps, worst mismatch -11.3 ps
-lclk_q: insertion 34.5 ps, spread 0.7 ps, worst mismatch -11.4 ps
+lclk_i: insertion 51.1 ps, spread 0.8 ps, worst mismatch -17.6 ps
+lclk_q: insertion 51.1 ps, spread 0.8 ps, worst mismatch -17.4 ps

@@ -7,13 +7,20 @@ decodes the RS(33,17) header and hands the corrected chip stream, the estimate
 and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
-**Status: not signed off.** The first whole sign-off run (run 3) gives
-SIGNOFF FAIL with 23 checks passed, and `make signoff` from a clean checkout
-(run 4) reproduces it. Functional timing closes at every corner
-with extracted parasitics, and DRC, LVS, routing, IR drop, gate-level
-simulation and equivalence pass. What fails is listed under "What is open".
+**Status: not signed off.** Run 6 (the flow of commits 8822b92 and
+4b4f25e on the RTL of fb87f43) meets every target. Its whole sign-off run
+with `--record` gave SIGNOFF FAIL with 28 checks passed and one failed: slack,
+only on the two pending rows for hold, under which nothing failed any more.
+With the rows removed, `--only slack` on the same database passed 36 of 36.
+DRC, LVS, routing, IR drop, power, gate-level simulation, equivalence,
+crossings, clocks, electrical, mutants (27 of 30), coverage and the bench
+pass, and so do the own checks. The block is not signed off until a clean
+`make signoff` gives SIGNOFF PASS, which has not been run (see "What is open").
 
-<img src="runs/r03_final.png" width="260" alt="cmsrx, final database of run 3">
+<img src="runs/r06_units.png" width="260" alt="cmsrx, final database of run 6, cells coloured by unit">
+
+The picture shows run 6's routed cells coloured by unit beside the SRAM
+macros, the lane fences and the pins (flow/picture.py --units).
 
 ## RTL freeze
 
@@ -36,56 +43,66 @@ typical-only timing and power views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +26.8 ps at SS, hold +4.9 ps worst (FF), extracted (estimate) | run 3, signoff |
-| Scan shift mode | hold and setup met | setup met; hold -123 ps on 56 synchronizer inputs | run 3, signoff (open) |
+| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +16.9 ps (SS), hold +4.1 ps worst (FF), extracted (estimate) | run 6, signoff |
+| Scan shift mode, 10 ns | setup and hold met | setup +275.3 ps (SS), hold +4.1 ps (FF) | run 6, signoff |
 | Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput |
-| Cells | about 50,000, fingers 4 to 12 | 58,282 at four fingers (67,285 at eight) | runs 3 and 0 |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 338.6 / 249.1 ps, 61.9 / 53.1 ps | run 3, checks/clock_tree.tcl |
-| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 59.9, 0.7, 14.5 ps | run 3, runs/lane_clocks.rst |
-| Same at FF | 120, 20, 40 ps | 34.5, 0.7, 11.4 ps | run 3, runs/lane_clocks.rst |
-| SLVT share | at most 35% of instances | 9.7% of logic cells | run 3, checks/slvt_share.tcl |
-| Static IR drop per rail | 3% | 1.69% (estimate) | run 3, signoff |
-| Utilization at start | 53% | 52.98% (53.41% with taps) | runs 2 and 3 |
-| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 3, signoff routing |
-| DRC, LVS | clean | pass | run 3, signoff |
-| Sign-off | SIGNOFF PASS | FAIL: slack (shift hold), clocks, electrical; open: mutants, sdc | run 3, signoff/pending |
+| Cells | about 50,000, fingers 4 to 12 | 58,282 synthesized at four fingers (67,285 at eight); 60,970 logic cells routed | runs 0, 3 and 6 |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 339.9 / 250.5 ps, 60.2 / 57.1 ps | run 6, checks/clock_tree.tcl |
+| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 83.9, 0.8, 18.1 ps | run 6, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Same at FF | 120, 20, 40 ps | 51.1, 0.8, 17.6 ps | run 6, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 6, signoff clocks |
+| SLVT share | at most 35% of instances | 10.8% of 60,970 logic cells | run 6, checks/slvt_share.tcl |
+| Hold buffers | about 2,000 (aim) | 2,505 (10,879 in run 3) | run 6, runs/r06_closure.rst |
+| Static IR drop per rail | 3% | 1.69% VDD, 1.36% VSS, at TT (estimate) | run 6, signoff |
+| Utilization at start | 53% | 52.98% (53.41% with taps) | run 6, checks/utilization.tcl |
+| Die area (goal) | at most 30,160 um2 | 30,159.9 um2 | outline, signoff goals |
+| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 6, signoff routing |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck) | run 6, signoff |
+| Sign-off | SIGNOFF PASS | FAIL, 28 passed; slack failed only on two stale pending rows and passes 36 of 36 without them | run 6, signoff |
 
 ## What is open
 
-Each item stands in signoff/pending with its figure.
+signoff/pending is empty: every check of run 6 passed or had nothing to judge,
+except as below. What keeps the block from being signed off:
 
-- Hold in shift mode: the flow repairs hold against the functional
-  constraints only, and synchronizer inputs miss by up to 123 ps when
-  scan_clk drives every domain.
-- Lane port skew: each lane's capture flops are clocked about 107 ps (SS)
-  ahead of the mean arrival of their clock, against 57.9 ps allowed, and their
-  clock slew is 61.6 ps at TT against 60.
-- Slew on the scan-enable tree's leaves (up to 375 ps against 320 in run 4).
-- Mutants: 24 of 30 caught on the current draw, against a bar of 26, with the
-  reason for each survivor.
-- The locked limits have no port entry for hresetn, which the specification
-  times as an AHB-Lite input; signoff's sdc check stays open on it.
+- No clean sign-off run yet. Run 6 went stage by stage from saved databases,
+  with one tree database patched by a one-off script between two commits
+  (runs/r06_closure.rst), and its full sign-off run failed the slack check only
+  on two pending rows for hold that nothing failed under any more. `make
+  signoff` from a clean checkout of the current commit, with `--record`, and
+  `signoff run signoff/cmsrx.toml --release` have not been run, so release 1.0
+  is not made.
+- Hold buffers: 2,505 against an aim of about 2,000. 1,604 are on functional
+  paths and 606 come from the shift repair with its 60 ps port margin.
+- Margins: func setup at SS is +16.9 ps (run 3: +26.8 ps) and core_clk's
+  insertion leaves 10.1 ps of its 350 ps at SS.
+- Restitching leaves three repeaters on scan inputs with no load, where a
+  scan_in port reached its first flop through more than one buffer.
+- A routed-database ECO was tried and dropped: the detailed router routed
+  every net again on top of the existing wires (runs/r05_closure_structures.rst).
+  The last misses are fixed ahead of routing instead.
+- An earlier path of 0.8 at odd taps 11, 13 or 15 was seen to leave FREQ_WORD
+  18 to 39 LSB from the offset, beyond the bench's 16 LSB (tb/plan.rst). No
+  committed case uses such a channel.
 - The synthesized count is 17% over the planned 50,000 cells even at four
   fingers, the lowest setting.
-- `make signoff` from a clean checkout (run 4, commit 941c7b3) rebuilt
-  everything in about 85 minutes; the own checks pass and sign-off gives the
-  same misses as run 3, without the unbuffered ports.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `cmsrx` |
-| tb/ | Self-checking top-level testbench `cmsrx_tb` (twelve runs) and its plan; behavioural models of the two SRAM macros and of the clock-gate cell |
+| tb/ | Self-checking top-level testbench `cmsrx_tb` (twelve runs), its plan with the surviving mutants; behavioural models of the two SRAM macros and of the clock-gate cell |
 | model/ | Python reference model; `make_cases.py` writes tests/cases |
 | tests/cases/ | Test inputs of the twelve bench runs, generated by model/make_cases.py |
-| constraints/ | func.sdc and shift.sdc (ps, fF) |
-| flow/ | OpenROAD-flow-scripts configuration, floorplan, pins, power grid, scan, clock trees, routing and checks |
-| checks/ | The project's own checks: scan shift, four-state reset, utilization, clocks, SLVT share |
-| doc/ | Specification, interface and review table (reStructuredText) |
+| constraints/ | func.sdc and shift.sdc (ps, fF), the signed-off constraints of each mode |
+| flow/ | OpenROAD-flow-scripts configuration, floorplan, pins (pin_order.txt), power grid, scan, clock trees, shift balance, routing and the hand-off views |
+| checks/ | The project's own checks: scan shift, four-state reset, utilization, clocks, SLVT share, and the readback of the views |
+| views/ | The block's LEF abstract, generated by flow/views_abstract.tcl and held equal to the built one by the sign-off |
+| doc/ | Specification, interface, integration notes and review table (reStructuredText) |
 | signoff/ | Sign-off configuration, locked limits and the pending list |
-| runs/ | Table of runs, a record of each run that decided something, signoff.csv and the per-lane report |
-| scripts/ | Table generator and the CI checks |
+| runs/ | Table of runs, a record of each run that decided something, signoff.csv, the per-lane report (lane_clocks.rst) and path excerpts |
+| scripts/ | Table generator, path excerpts and the CI checks |
 
 ## Tools
 
@@ -100,11 +117,12 @@ fakeram7_128x64.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs: the model self-test, the cases against their generator, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan targets, and signoff's lock, design, bench, coverage and mutant checks. It ends with a line `N passed, M failed`. |
-| `make signoff` | Rebuilds from the committed files to GDS, runs the own checks on the final database and the whole sign-off (hours) |
+| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (about two hours) |
+| `make views`, `make check-views`, `make check-views-self-test` | The hand-off views from the final database into build/views, their readback against the flat netlist, and the readback shown failing on damaged views |
 | `make bench` | The twelve bench runs in Verilator, locally |
 | `make check-model`, `make check-cases` | Model self-test; regenerate the cases and compare |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | The flow stage by stage, each from the previous saved database, in build/flow |
-| `make flow-report FLOW_STAGE=cts\|grt\|final` | Slack, clock and lane figures of a stage at SS and FF |
+| `make flow-place`, `flow-dp`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | The flow stage by stage, each from the previous saved database, in build/flow |
+| `make flow-report FLOW_STAGE=cts\|grt\|final` | Slack in func and shift, clock and lane figures and cell counts of a stage at SS and FF |
 | `make checks`, `make checks-self-test` | The own checks, and each one shown failing on a bad input |
 
 build/ should be a link to a folder outside the checkout, for example under
