@@ -83,7 +83,7 @@ something.
      - r05_closure_structures.rst
    * - 6
      - flow of 8822b92 to the tree, 4b4f25e after it (RTL fb87f43)
-     - GDS, own checks, views and the whole sign-off
+     - GDS, own checks, views and the whole sign-off (SIGNOFF PASS)
      - +16.9 (func, SS)
      - 0
      - func +4.1 (FF); shift +4.1 (FF)

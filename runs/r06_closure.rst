@@ -19,11 +19,16 @@ Sign-off gave::
    applicable: frozen, antenna, levels, faults, record
 
 The slack check failed only on the two pending rows for hold, under which
-nothing failed any more. The rows were then removed, and ``--only slack`` on
-the same database gave::
+nothing failed any more. The rows were then removed, ``--only slack`` on the
+same database gave::
 
    PASS  slack        36 of 36 items passed, 394 s
    figures: period_ns=0.9411 setup_slack_ns=0.016896 hold_slack_ns=0.00414
+
+and a second whole run with ``--record`` (14 threads) gave::
+
+   SIGNOFF PASS cmsrx: 29 passed; not applicable: frozen, antenna, levels,
+   faults, record
 
 .. list-table::
    :header-rows: 1

@@ -7,15 +7,14 @@ decodes the RS(33,17) header and hands the corrected chip stream, the estimate
 and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
-**Status: not signed off.** Run 6 (the flow of commits 8822b92 and
-4b4f25e on the RTL of fb87f43) meets every target. Its whole sign-off run
-with `--record` gave SIGNOFF FAIL with 28 checks passed and one failed: slack,
-only on the two pending rows for hold, under which nothing failed any more.
-With the rows removed, `--only slack` on the same database passed 36 of 36.
-DRC, LVS, routing, IR drop, power, gate-level simulation, equivalence,
-crossings, clocks, electrical, mutants (27 of 30), coverage and the bench
-pass, and so do the own checks. The block is not signed off until a clean
-`make signoff` gives SIGNOFF PASS, which has not been run (see "What is open").
+**Status: not signed off from a clean checkout.** Run 6 (the flow of
+commits 8822b92 and 4b4f25e on the RTL of fb87f43) gives `SIGNOFF PASS cmsrx:
+29 passed; not applicable: frozen, antenna, levels, faults, record` on its
+final database, with `--record` and signoff/pending empty, and the own checks
+and the views' readback pass. Run 6 was built stage by stage from saved
+databases, with one tree database patched between two commits, so the
+statement of work's `make signoff` from a clean checkout and the release bars
+remain to be run (see "What is open").
 
 <img src="runs/r06_units.png" width="260" alt="cmsrx, final database of run 6, cells coloured by unit">
 
@@ -58,20 +57,17 @@ typical-only timing and power views are estimates.
 | Die area (goal) | at most 30,160 um2 | 30,159.9 um2 | outline, signoff goals |
 | Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 6, signoff routing |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck) | run 6, signoff |
-| Sign-off | SIGNOFF PASS | FAIL, 28 passed; slack failed only on two stale pending rows and passes 36 of 36 without them | run 6, signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (second whole run; the first failed only on two stale pending rows) | run 6, signoff |
 
 ## What is open
 
-signoff/pending is empty: every check of run 6 passed or had nothing to judge,
-except as below. What keeps the block from being signed off:
+signoff/pending is empty, and run 6 gives SIGNOFF PASS. What is left:
 
 - No clean sign-off run yet. Run 6 went stage by stage from saved databases,
   with one tree database patched by a one-off script between two commits
-  (runs/r06_closure.rst), and its full sign-off run failed the slack check only
-  on two pending rows for hold that nothing failed under any more. `make
-  signoff` from a clean checkout of the current commit, with `--record`, and
-  `signoff run signoff/cmsrx.toml --release` have not been run, so release 1.0
-  is not made.
+  (runs/r06_closure.rst). `make signoff` from a clean checkout of the current
+  commit and `signoff run signoff/cmsrx.toml --release` have not been run, so
+  release 1.0 is not made.
 - Hold buffers: 2,505 against an aim of about 2,000. 1,604 are on functional
   paths and 606 come from the shift repair with its 60 ps port margin.
 - Margins: func setup at SS is +16.9 ps (run 3: +26.8 ps) and core_clk's
