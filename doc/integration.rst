@@ -82,8 +82,8 @@ allows 30 ps of setup and 10 ps of hold uncertainty on every clock.
      - North
      - 941.1 ps
      - Baseband PLL
-     - 282.5 ps
-     - 199.9 ps
+     - 282.3 ps
+     - 199.8 ps
    * - lclk_i
      - West
      - 1157.4 ps
@@ -94,20 +94,20 @@ allows 30 ps of setup and 10 ps of hold uncertainty on every clock.
      - West
      - 1157.4 ps
      - ADC, forwarded with lane Q
-     - 77.0 ps
-     - 49.6 ps
+     - 76.9 ps
+     - 49.5 ps
    * - hclk
      - North
      - 4 ns
      - Bus fabric
-     - 147.8 ps
-     - 97.3 ps
+     - 148.1 ps
+     - 97.4 ps
    * - scan_clk
      - South
      - 10 ns
      - Tester, ``shift`` only
-     - 531.5 ps
-     - 332.9 ps
+     - 531.7 ps
+     - 333.0 ps
 
 The insertion delay is the mean arrival of the clock at the block's registers,
 counted from the clock pin. Every port budget of core_clk, hclk and scan_clk
@@ -226,6 +226,13 @@ window at the pins. Inside the block a bit can move against its clock by up to
 190 ps on each side for the flop's setup time and setup uncertainty, and for
 its hold time and hold uncertainty (*Nidd-CMSRX specification*, Derivations).
 
+The per-lane report, `runs/lane_clocks.rst <../runs/lane_clocks.rst>`_, gives
+each bit's clock insertion, data delay and mismatch at the capture flop, at SS
+and at FF, from the final database of run 7. There each lane clock reaches its
+capture flops in 83.8 ps at SS and 51.0 ps at FF, with 0.8 ps of spread, and
+the worst bit is 18.0 ps (SS) and 17.6 ps (FF) ahead of its clock, against the
+40 ps above.
+
 Demodulator and bus ports
 -------------------------
 
@@ -319,7 +326,7 @@ typical-only models.
      - 1.31%
      - 1.64%
 
-The sign-off measured the drop in run 6 at its power corner, TT at 0.7 V, fed
+The sign-off measured the drop in run 7 at its power corner, TT at 0.7 V, fed
 from the seven M9 straps of each net.
 
 
@@ -351,9 +358,9 @@ The block holds 16 scan chains with 11,483 stages in all. Chain i runs from
 scan_in[i] to scan_out[i], and no chain crosses a clock domain. Every stage is
 a scan flop whose chain output is its inverted output, so a chain of odd
 length delivers its input inverted at scan_out. The lengths below are those of
-the scan report of run 6, which also lists the stages of each chain in order.
+the scan report of run 7, which also lists the stages of each chain in order.
 
-.. list-table:: Scan chains (run 6)
+.. list-table:: Scan chains (run 7)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -439,7 +446,7 @@ hold arcs already hold the block's 5% derates, so give them no check derate.
 
 ``make check-views`` times every port of the flat netlist with its SPEF, and
 of a wrapper on the LEF and the Liberty views used as above, and holds each
-worst port path of the two to 0.5 ps. In run 6 all 483 compared paths of the
+worst port path of the two to 0.5 ps. In run 7 all 483 compared paths of the
 276 ports agreed at SS and at FF. The 16 scan_out paths of ``func``, which are
 bounded without clock latency, are present in the views but not compared.
 

@@ -91,3 +91,13 @@ something.
      - 0
      - cells 9,380 (signoff), die 30,160
      - r06_closure.rst
+   * - 7
+     - 281a3df, from a clean checkout (make signoff THREADS=8)
+     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS) and the release bars (SIGNOFF PASS)
+     - +13.5 (func, SS)
+     - 0
+     - func +4.1 (FF); shift +4.1 (FF)
+     - 0
+     - 0
+     - cells 9,380 (signoff), die 30,160
+     - r07_release.rst

@@ -1,16 +1,16 @@
 name,figure,value
 cmsrx,bench_chips_per_cycle,2
 cmsrx,bench_cycles,31469
-cmsrx,cell_area_um2,9379.97
+cmsrx,cell_area_um2,9380.04
 cmsrx,core_area_um2,28657.8
 cmsrx,die_area_um2,30159.9
 cmsrx,excepted_endpoints,1870
 cmsrx,exceptions,40
-cmsrx,hold_slack_ns,0.00414
+cmsrx,hold_slack_ns,0.004132
 cmsrx,max_delays_ns,0.941
 cmsrx,period_ns,0.9411
-cmsrx,power_mw,79.806
-cmsrx,setup_slack_ns,0.016896
+cmsrx,power_mw,79.8087
+cmsrx,setup_slack_ns,0.013519
 cmsrx,synth_cells,58282
 cmsrx,timed_endpoints,47839
-cmsrx,wire_length_um,301856
+cmsrx,wire_length_um,301819
