@@ -7,19 +7,46 @@ decodes the RS(33,17) header and hands the corrected chip stream, the estimate
 and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
-**Status: not signed off from a clean checkout.** Run 6 (the flow of
-commits 8822b92 and 4b4f25e on the RTL of fb87f43) gives `SIGNOFF PASS cmsrx:
-29 passed; not applicable: frozen, antenna, levels, faults, record` on its
-final database, with `--record` and signoff/pending empty, and the own checks
-and the views' readback pass. Run 6 was built stage by stage from saved
-databases, with one tree database patched between two commits, so the
-statement of work's `make signoff` from a clean checkout and the release bars
-remain to be run (see "What is open").
+**Status: signed off, release 1.0 (commit fa85009).** `make signoff
+THREADS=8` from a clean checkout of commit 281a3df (run 7) gives `SIGNOFF PASS
+cmsrx: 28 passed` (the lock check had no locked limits beside that clone), and
+`signoff run signoff/cmsrx.toml --release` on the same build, with the locked
+limits in place, gives `SIGNOFF PASS cmsrx: 30 passed; not applicable: frozen,
+antenna, levels, faults`. signoff/pending is empty, and there is no
+tb/pending. Every figure below comes from run 7 unless it names another run.
 
-<img src="runs/r06_units.png" width="260" alt="cmsrx, final database of run 6, cells coloured by unit">
+<img src="runs/r07_units.png" width="260" alt="cmsrx, final database of run 7, cells coloured by unit">
 
-The picture shows run 6's routed cells coloured by unit beside the SRAM
+The picture shows run 7's routed cells coloured by unit beside the SRAM
 macros, the lane fences and the pins (flow/picture.py --units).
+
+## Release 1.0
+
+Release 1.0 of cmsrx is commit fa85009. It holds the RTL (fb87f43),
+constraints, flow, bench and sign-off configuration of commit 281a3df
+unchanged, as built from a clean checkout and signed off in run 7, with that
+run's record: runs/signoff.csv and runs/lane_clocks.rst as the run wrote them
+([runs/r07_release.rst](runs/r07_release.rst)). Later commits change only the
+README. The release bars, run on run 7's build with that signoff.csv, passed:
+
+    signoff run signoff/cmsrx.toml --release -j 8 --out build/signoff/release
+    SIGNOFF PASS cmsrx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+What the chip team takes:
+
+- the views that `make views` writes from the final database (GDS, LEF
+  abstract, Liberty at SS and FF with minimum views, netlists with and without
+  supplies, SPEF at SS and FF, the SDC of each mode), and the committed
+  abstract views/cmsrx.lef, which the sign-off holds equal to the built one;
+- constraints/func.sdc and constraints/shift.sdc, the signed-off constraints;
+- the pin-order file flow/pin_order.txt;
+- the integration notes [doc/integration.rst](doc/integration.rst) and the
+  per-lane report [runs/lane_clocks.rst](runs/lane_clocks.rst).
+
+Not applicable in the release run: frozen (the configuration freezes
+nothing), antenna (the kit has no antenna rules), levels (no hardened block
+inside), faults (no planted fault is listed). The weaknesses that stand are
+listed under "What is open"; none of them fails a check.
 
 ## RTL freeze
 
@@ -42,46 +69,51 @@ typical-only timing and power views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +16.9 ps (SS), hold +4.1 ps worst (FF), extracted (estimate) | run 6, signoff |
-| Scan shift mode, 10 ns | setup and hold met | setup +275.3 ps (SS), hold +4.1 ps (FF) | run 6, signoff |
-| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput |
-| Cells | about 50,000, fingers 4 to 12 | 58,282 synthesized at four fingers (67,285 at eight); 60,970 logic cells routed | runs 0, 3 and 6 |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 339.9 / 250.5 ps, 60.2 / 57.1 ps | run 6, checks/clock_tree.tcl |
-| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 83.9, 0.8, 18.1 ps | run 6, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Same at FF | 120, 20, 40 ps | 51.1, 0.8, 17.6 ps | run 6, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 6, signoff clocks |
-| SLVT share | at most 35% of instances | 10.8% of 60,970 logic cells | run 6, checks/slvt_share.tcl |
-| Hold buffers | about 2,000 (aim) | 2,505 (10,879 in run 3) | run 6, runs/r06_closure.rst |
-| Static IR drop per rail | 3% | 1.69% VDD, 1.36% VSS, at TT (estimate) | run 6, signoff |
-| Utilization at start | 53% | 52.98% (53.41% with taps) | run 6, checks/utilization.tcl |
+| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +13.5 ps (SS), hold +4.1 ps worst (FF), extracted (estimate) | run 7, signoff |
+| Scan shift mode, 10 ns | setup and hold met | setup +278.8 ps (SS), hold +27.7 / +14.3 / +4.1 ps (SS / TT / FF) | run 7, signoff |
+| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput, run 7 |
+| Cells | about 50,000, fingers 4 to 12 | 58,282 synthesized at four fingers (67,285 at eight); 60,971 logic cells routed | runs 0, 3 and 7 |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 342.1 / 252.9 ps, 62.8 / 59.8 ps | run 7, checks/clock_tree.tcl |
+| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 83.8, 0.8, 18.0 ps | run 7, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Same at FF | 120, 20, 40 ps | 51.0, 0.8, 17.6 ps | run 7, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 7, signoff clocks |
+| SLVT share | at most 35% of instances | 10.8% of 60,971 logic cells | run 7, checks/slvt_share.tcl |
+| Hold buffers | about 2,000 (aim) | 2,506 (10,879 in run 3) | run 7, runs/r07_release.rst |
+| Power, TT, workload | none set | 79.8 mW (estimate: it rests on the SRAMs' power views and the specification's allowance for them) | run 7, signoff |
+| Static IR drop per rail | 3% | 1.69% VDD, 1.36% VSS, at TT (estimate) | run 7, signoff |
+| Utilization at start | 53% | 52.98% (53.41% with taps) | run 7, checks/utilization.tcl |
 | Die area (goal) | at most 30,160 um2 | 30,159.9 um2 | outline, signoff goals |
-| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 6, signoff routing |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck) | run 6, signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (second whole run; the first failed only on two stale pending rows) | run 6, signoff |
+| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 7, signoff routing |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck) | run 7, signoff |
+| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20 | run 7, signoff mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, then with `--release` 30 passed | run 7, signoff |
 
 ## What is open
 
-signoff/pending is empty, and run 6 gives SIGNOFF PASS. What is left:
+Nothing fails a check, and signoff/pending is empty. These weaknesses stand,
+none of them against a limit:
 
-- No clean sign-off run yet. Run 6 went stage by stage from saved databases,
-  with one tree database patched by a one-off script between two commits
-  (runs/r06_closure.rst). `make signoff` from a clean checkout of the current
-  commit and `signoff run signoff/cmsrx.toml --release` have not been run, so
-  release 1.0 is not made.
-- Hold buffers: 2,505 against an aim of about 2,000. 1,604 are on functional
-  paths and 606 come from the shift repair with its 60 ps port margin.
-- Margins: func setup at SS is +16.9 ps (run 3: +26.8 ps) and core_clk's
-  insertion leaves 10.1 ps of its 350 ps at SS.
+- Hold buffers: 2,506 against an aim of about 2,000. 1,604 are on functional
+  paths at the 15 ps margin, 295 on scan-input hops at the 10 ps scan margin,
+  and 607 come from the shift repair, which times the scan ports 60 ps wider
+  than the constraints (runs/r06_closure.rst, runs/r07_release.rst).
+- Margins: func setup at SS is +13.5 ps (run 3: +26.8 ps; run 6: +16.9 ps,
+  the same flow routed at 14 threads), and core_clk's insertion leaves 7.9 ps
+  of its 350 ps at SS. The worst setup path ends through a hold buffer that
+  global-route repair added (runs/r07_paths.rst).
 - Restitching leaves three repeaters on scan inputs with no load, where a
-  scan_in port reached its first flop through more than one buffer.
+  scan_in port reached its first flop through more than one buffer. The views'
+  readback names them (wire4319, wire4321, wire4323 on scan_in 6, 1 and 0).
 - A routed-database ECO was tried and dropped: the detailed router routed
   every net again on top of the existing wires (runs/r05_closure_structures.rst).
-  The last misses are fixed ahead of routing instead.
+  No miss was left for one to fix.
 - An earlier path of 0.8 at odd taps 11, 13 or 15 was seen to leave FREQ_WORD
   18 to 39 LSB from the offset, beyond the bench's 16 LSB (tb/plan.rst). No
   committed case uses such a channel.
 - The synthesized count is 17% over the planned 50,000 cells even at four
   fingers, the lowest setting.
+- Sign-off's DRC runs its deck on 63 of the die's 315 windows, as it does by
+  default; no other DRC deck was run.
 
 ## Layout of the repository
 
@@ -113,7 +145,7 @@ fakeram7_128x64.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs: the model self-test, the cases against their generator, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan targets, and signoff's lock, design, bench, coverage and mutant checks. It ends with a line `N passed, M failed`. |
-| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (about two hours) |
+| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (2 h 27 min in run 7) |
 | `make views`, `make check-views`, `make check-views-self-test` | The hand-off views from the final database into build/views, their readback against the flat netlist, and the readback shown failing on damaged views |
 | `make bench` | The twelve bench runs in Verilator, locally |
 | `make check-model`, `make check-cases` | Model self-test; regenerate the cases and compare |
