@@ -105,8 +105,11 @@ of the flat run at SS and at FF, and the committed abstract equals the one
 built.
 
 A second clone of the same commit ran ``make signoff THREADS=6`` beside this
-one as a repeat at another thread count; up to global routing its slack was
-the same as here.
+one, as a repeat at another thread count. It gave ``SIGNOFF PASS cmsrx: 28
+passed`` (lock not applicable, as above) with the same 15 recorded figures to
+the last digit (setup +13.519 ps, hold +4.132 ps, wire length 301,819 um), so
+detailed routing at six and at eight threads gave the same result here, and
+the 3.4 ps against run 6 comes from its 14 threads.
 
 .. image:: r07_units.png
    :width: 45%
