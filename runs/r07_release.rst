@@ -97,6 +97,32 @@ drives 11 loads with a 158 ps slew, ending through a hold buffer that
 global-route repair added (r07_paths.rst). core_clk's insertion at SS rose by
 2.2 ps to 342.1 ps, 7.9 ps inside its 350 ps.
 
+Setup margin
+------------
+
+Func setup at SS fell from +26.8 ps (run 3) to +16.9 ps (run 6) and +13.5 ps
+here; the closure work's structures (restitched chains, the lane trees, hold
+repair in two modes) cost it, and no check fails on it. To find what bounds it,
+scripts/setup_whatif.tcl read this run's final database with its SPEF at SS and
+the sign-off's 5% cell derates. It reproduces the sign-off's worst internal
+slack (+13.5 ps) and finds only three internal endpoints within 30 ps. With
+their three start flops swapped from SDFHx1 to SDFHx3 in the timer only, the
+worst internal slack becomes +19.4 ps (12 endpoints within 30 ps)::
+
+   setup_whatif: before, 3 internal endpoints within 30 ps, worst 13.5 ps
+   setup_whatif: after 3 start flops to SDFHx3, 12 internal endpoints within 30 ps, worst 19.4 ps
+
+The flow cannot make that swap itself: flow.mk puts every SDF* cell on the
+do-not-use list, which keeps synthesis and repair from adding scan flops but
+also keeps repair from sizing the scan flops that scan_swap.tcl placed. The
+path that then bounds the margin is in the RS decoder's Berlekamp-Massey
+unit, from state[4] through three placement buffers in series (fanouts 8, 23
+and 11) and 15 levels of logic, mostly XOR, to omega[0][4], with 14 ps of net
+clock skew against it (52 ps of late-derated launch over early-derated
+capture, less 37.8 ps of reconvergence pessimism). Freeing SDFHx2 to SDFHx4 for repair after the tree, and a buffer
+tree for that state register, are the next changes; they were not run, since
+a clean run of them could not have finished within this session.
+
 The own checks on the final database: 16 chains and 11,483 stages shift,
 every control output known after reset, utilization 53.41% with taps,
 core_clk and both lanes within their limits at SS and FF, SLVT 10.8%. The
@@ -109,7 +135,7 @@ one, as a repeat at another thread count. It gave ``SIGNOFF PASS cmsrx: 28
 passed`` (lock not applicable, as above) with the same 15 recorded figures to
 the last digit (setup +13.519 ps, hold +4.132 ps, wire length 301,819 um), so
 detailed routing at six and at eight threads gave the same result here, and
-the 3.4 ps against run 6 comes from its 14 threads.
+the 3.4 ps against run 6 most likely comes from its 14 threads.
 
 .. image:: r07_units.png
    :width: 45%

@@ -99,8 +99,11 @@ none of them against a limit:
   than the constraints (runs/r06_closure.rst, runs/r07_release.rst).
 - Margins: func setup at SS is +13.5 ps (run 3: +26.8 ps; run 6: +16.9 ps,
   the same flow routed at 14 threads), and core_clk's insertion leaves 7.9 ps
-  of its 350 ps at SS. The worst setup path ends through a hold buffer that
-  global-route repair added (runs/r07_paths.rst).
+  of its 350 ps at SS. The worst setup path starts at an SDFHx1 that drives 11
+  loads and ends through a hold buffer that global-route repair added
+  (runs/r07_paths.rst). scripts/setup_whatif.tcl shows +19.4 ps with three
+  start flops sized up to SDFHx3, which the flow's do-not-use list of SDF*
+  cells forbids to repair; that change was not run (runs/r07_release.rst).
 - Restitching leaves three repeaters on scan inputs with no load, where a
   scan_in port reached its first flop through more than one buffer. The views'
   readback names them (wire4319, wire4321, wire4323 on scan_in 6, 1 and 0).
@@ -130,7 +133,7 @@ none of them against a limit:
 | doc/ | Specification, interface, integration notes and review table (reStructuredText) |
 | signoff/ | Sign-off configuration, locked limits and the pending list |
 | runs/ | Table of runs, a record of each run that decided something, signoff.csv, the per-lane report (lane_clocks.rst) and path excerpts |
-| scripts/ | Table generator, path excerpts and the CI checks |
+| scripts/ | Table generator, path excerpts, the setup what-if on a routed database and the CI checks |
 
 ## Tools
 
