@@ -27,7 +27,8 @@ constraints, flow, bench and sign-off configuration of commit 281a3df
 unchanged, as built from a clean checkout and signed off in run 7, with that
 run's record: runs/signoff.csv and runs/lane_clocks.rst as the run wrote them
 ([runs/r07_release.rst](runs/r07_release.rst)). Later commits change only the
-README and the run records. The release bars, run on run 7's build with that signoff.csv, passed:
+README, the run records and a diagnostic script outside the flow
+(scripts/setup_whatif.tcl). The release bars, run on run 7's build with that signoff.csv, passed:
 
     signoff run signoff/cmsrx.toml --release -j 8 --out build/signoff/release
     SIGNOFF PASS cmsrx: 30 passed; not applicable: frozen, antenna, levels, faults
