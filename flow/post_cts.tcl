@@ -221,6 +221,11 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+if {[info exists ::env(CMSRX_SIZE_SCAN_STARTS)] && $::env(CMSRX_SIZE_SCAN_STARTS) ne ""} {
+  source $::env(CMSRX_FLOW)/size_scan_starts.tcl
+  size_scan_starts $::env(CMSRX_SIZE_SCAN_STARTS)
+  report_worst_slack -max -digits 1
+}
 source $::env(CMSRX_FLOW)/scan_hold.tcl
 hold_scan_inputs_off
 repair_timing_helper

@@ -101,3 +101,13 @@ something.
      - 0
      - cells 9,380 (signoff), die 30,160
      - r07_release.rst
+   * - 8
+     - placement of run 7; tree onward with 281a3df and flow/size_scan_starts.tcl on (CMSRX_SIZE_SCAN_STARTS=20)
+     - GDS; sign-off's slack, clocks and electrical only
+     - +19.3 (func, SS)
+     - 0
+     - func +3.8 (FF); shift +3.8 (FF)
+     - 0
+     - 0
+     - not measured
+     - r08_scan_flop_sizing.rst

@@ -27,8 +27,9 @@ constraints, flow, bench and sign-off configuration of commit 281a3df
 unchanged, as built from a clean checkout and signed off in run 7, with that
 run's record: runs/signoff.csv and runs/lane_clocks.rst as the run wrote them
 ([runs/r07_release.rst](runs/r07_release.rst)). Later commits change only the
-README, the run records and a diagnostic script outside the flow
-(scripts/setup_whatif.tcl). The release bars, run on run 7's build with that signoff.csv, passed:
+README, the run records, a diagnostic script outside the flow
+(scripts/setup_whatif.tcl) and an opt-in flow step that `make signoff` leaves
+off (flow/size_scan_starts.tcl, run 8). The release bars, run on run 7's build with that signoff.csv, passed:
 
     signoff run signoff/cmsrx.toml --release -j 8 --out build/signoff/release
     SIGNOFF PASS cmsrx: 30 passed; not applicable: frozen, antenna, levels, faults
@@ -104,7 +105,11 @@ none of them against a limit:
   loads and ends through a hold buffer that global-route repair added
   (runs/r07_paths.rst). scripts/setup_whatif.tcl shows +19.4 ps with three
   start flops sized up to SDFHx3, which the flow's do-not-use list of SDF*
-  cells forbids to repair; that change was not run (runs/r07_release.rst).
+  cells forbids to repair. Run 8 tried that sizing after the tree as an
+  opt-in step (flow/size_scan_starts.tcl, off in `make signoff`): setup rose
+  to +19.3 ps, but on the same unsized RAKE path, by placement and routing
+  noise, while the step sized two other flops that the tree-stage estimate
+  ranked worst; it is not adopted (runs/r08_scan_flop_sizing.rst).
 - Restitching leaves three repeaters on scan inputs with no load, where a
   scan_in port reached its first flop through more than one buffer. The views'
   readback names them (wire4319, wire4321, wire4323 on scan_in 6, 1 and 0).
