@@ -99,9 +99,10 @@ none of them against a limit:
   paths at the 15 ps margin, 295 on scan-input hops at the 10 ps scan margin,
   and 607 come from the shift repair, which times the scan ports 60 ps wider
   than the constraints (runs/r06_closure.rst, runs/r07_release.rst).
-- Margins: func setup at SS is +13.5 ps (run 3: +26.8 ps; run 6: +16.9 ps,
-  the same flow routed at 14 threads), and core_clk's insertion leaves 7.9 ps
-  of its 350 ps at SS. The worst setup path starts at an SDFHx1 that drives 11
+- Margins: the closure work's structures cost margin, which the closure was
+  to keep. Func setup at SS is +13.5 ps (run 3: +26.8 ps; run 6: +16.9 ps,
+  the same flow routed at 14 threads), func hold at FF +4.1 ps (run 3:
+  +4.9 ps), and core_clk's insertion leaves 7.9 ps of its 350 ps at SS. The worst setup path starts at an SDFHx1 that drives 11
   loads and ends through a hold buffer that global-route repair added
   (runs/r07_paths.rst). scripts/setup_whatif.tcl shows +19.4 ps with three
   start flops sized up to SDFHx3, which the flow's do-not-use list of SDF*
