@@ -117,12 +117,48 @@ flow-grt:
 flow-route:
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Give every instance and port net a name of its own and tie the late cells'
-# supplies, then write the final database, extract and stream the GDS
+# Take the routed and filled database, give every instance and port net a
+# name of its own and tie the late cells' supplies, set the last margins by
+# the ECO stage, then write the final database, extract and stream the GDS
 flow-final:
+	$(ORFS_LATE) do-5_route
 	FINAL_ODB=$(FLOW_RESULTS)/5_route.odb $(FLOW_OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/final_names.tcl
+	$(MAKE) --no-print-directory flow-eco
 	$(ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_LATE) do-gds
+
+# ECO on the routed database: threshold-voltage swaps against extracted
+# parasitics (flow/eco.tcl), one phase a session. The named database is kept
+# as 5_4_pre_eco.odb, and the result replaces 5_route.odb.
+# Targets: func setup at SS 30 ps, above the 26.8 ps that the design had
+# before the scan, shift-hold and lane-clock changes; hold 8 ps at every
+# corner in both modes, twice the 4.1 ps of release 1.0.
+ECO_SETUP_TARGET ?= 30
+ECO_HOLD_TARGET ?= 8
+ECO_MAX_SWAPS ?= 600
+ECO_ENV = CMSRX_FLOW=$(CURDIR)/flow ECO_SPEF=$(FLOW_RESULTS)/5_4_eco.spef ECO_TABLE_DIR=$(FLOW_REPORTS) \
+  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_MAX_SWAPS=$(ECO_MAX_SWAPS)
+ECO_RUN = $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+.PHONY: flow-eco
+flow-eco:
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_pre_eco.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.spef \
+	  $(FLOW_REPORTS)/shift_hold.txt $(FLOW_REPORTS)/func_setup.txt
+	$(ECO_ENV) ECO_PHASE=extract ECO_INPUT_ODB=5_4_pre_eco.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ECO_ENV) ECO_PHASE=func ECO_INPUT_ODB=5_4_pre_eco.odb ECO_OUTPUT_ODB=5_4_eco_func.odb \
+	  ECO_SDC=$(CURDIR)/constraints/func.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func
+	$(ECO_ENV) ECO_PHASE=shift ECO_INPUT_ODB=5_4_eco_func.odb ECO_OUTPUT_ODB=5_4_eco.odb \
+	  ECO_SDC=$(CURDIR)/constraints/shift.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift
+	for mode in func shift; do \
+	  $(ECO_ENV) ECO_PHASE=report ECO_MODE=$$mode ECO_INPUT_ODB=5_4_eco.odb \
+	    ECO_SDC=$(CURDIR)/constraints/$$mode.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_report_$$mode || exit 1; \
+	done
+	test -f $(FLOW_RESULTS)/5_4_eco.odb
+	cd $(FLOW_WORK)/logs/asap7/cmsrx/base && grep -h "^eco: " 5_4_eco_extract.log 5_4_eco_func.log 5_4_eco_shift.log \
+	  5_4_eco_report_func.log 5_4_eco_report_shift.log | grep -v "^eco:   try"
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 
 # Report a saved stage at each corner, one corner to a session
 FLOW_STAGE ?= cts
