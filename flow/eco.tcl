@@ -367,8 +367,15 @@ if {$phase in {func shift}} {
 corner_slacks after
 # The slower flavours drive less, so the flow's slew and capacitance limits
 # are counted again.
-puts [format "eco: %d slew, %d capacitance and %d fanout violations" [sta::max_slew_violation_count] \
-  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+set violators [string trim [sta::redirect_string_end]]
+if {$violators eq ""} {
+  puts "eco: no slew, capacitance or fanout violations"
+} else {
+  puts "eco: slew, capacitance or fanout violations:"
+  puts $violators
+}
 
 if {$phase in {func shift}} {
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)
