@@ -111,3 +111,13 @@ something.
      - 0
      - not measured
      - r08_scan_flop_sizing.rst
+   * - 9
+     - routed database of run 7; flow-final onward with 1dfe06d (ECO stage)
+     - GDS, own checks, views and the whole sign-off (SIGNOFF PASS)
+     - +33.6 (func, SS)
+     - 0
+     - func +8.1 (FF); shift +8.1 (FF)
+     - 0
+     - 0
+     - cells 9,380 (signoff), die 30,160
+     - r09_eco.rst
