@@ -228,7 +228,7 @@ its hold time and hold uncertainty (*Nidd-CMSRX specification*, Derivations).
 
 The per-lane report, `runs/lane_clocks.rst <../runs/lane_clocks.rst>`_, gives
 each bit's clock insertion, data delay and mismatch at the capture flop, at SS
-and at FF, from the final database of run 7. There each lane clock reaches its
+and at FF, from the final database of run 10. There each lane clock reaches its
 capture flops in 83.8 ps at SS and 51.0 ps at FF, with 0.8 ps of spread, and
 the worst bit is 18.0 ps (SS) and 17.6 ps (FF) ahead of its clock, against the
 40 ps above.
@@ -326,7 +326,7 @@ typical-only models.
      - 1.31%
      - 1.64%
 
-The sign-off measured the drop in run 7 at its power corner, TT at 0.7 V, fed
+The sign-off measured the drop in run 10 at its power corner, TT at 0.7 V, fed
 from the seven M9 straps of each net.
 
 
@@ -358,9 +358,9 @@ The block holds 16 scan chains with 11,483 stages in all. Chain i runs from
 scan_in[i] to scan_out[i], and no chain crosses a clock domain. Every stage is
 a scan flop whose chain output is its inverted output, so a chain of odd
 length delivers its input inverted at scan_out. The lengths below are those of
-the scan report of run 7, which also lists the stages of each chain in order.
+the scan report of run 10, which also lists the stages of each chain in order.
 
-.. list-table:: Scan chains (run 7)
+.. list-table:: Scan chains (run 10)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -446,7 +446,7 @@ hold arcs already hold the block's 5% derates, so give them no check derate.
 
 ``make check-views`` times every port of the flat netlist with its SPEF, and
 of a wrapper on the LEF and the Liberty views used as above, and holds each
-worst port path of the two to 0.5 ps. In run 7 all 483 compared paths of the
+worst port path of the two to 0.5 ps. In run 10 all 483 compared paths of the
 276 ports agreed at SS and at FF. The 16 scan_out paths of ``func``, which are
 bounded without clock latency, are present in the views but not compared.
 

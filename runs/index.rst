@@ -121,3 +121,13 @@ something.
      - 0
      - cells 9,380 (signoff), die 30,160
      - r09_eco.rst
+   * - 10
+     - 1dfe06d, from a clean checkout (make signoff THREADS=8)
+     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS) and the release bars (SIGNOFF PASS)
+     - +33.6 (func, SS)
+     - 0
+     - func +8.1 (FF); shift +8.1 (FF)
+     - 0
+     - 0
+     - cells 9,380 (signoff), die 30,160
+     - r10_release.rst

@@ -1,7 +1,7 @@
 Lane capture timing at SS
 -------------------------
 
-Written by checks/clock_tree.tcl from run 7, with parasitics extracted (6_final.spef).
+Written by checks/clock_tree.tcl from run 10, with parasitics extracted (6_final.spef).
 Latest arrivals in ps, each from its own clock or data pin, with the derates of the functional constraints.
 Mismatch is the data delay less the clock insertion at the same flop.
 core_clk reaches its 10989 clock pins in 279.3 ps to 342.1 ps, a skew of 62.8 ps.
@@ -42,7 +42,7 @@ lclk_q: insertion 83.8 ps, spread 0.7 ps, worst mismatch -17.7 ps
 Lane capture timing at FF
 -------------------------
 
-Written by checks/clock_tree.tcl from run 7, with parasitics extracted (6_final.spef).
+Written by checks/clock_tree.tcl from run 10, with parasitics extracted (6_final.spef).
 Latest arrivals in ps, each from its own clock or data pin, with the derates of the functional constraints.
 Mismatch is the data delay less the clock insertion at the same flop.
 core_clk reaches its 10989 clock pins in 193.1 ps to 252.9 ps, a skew of 59.8 ps.

@@ -6,11 +6,11 @@ cmsrx,core_area_um2,28657.8
 cmsrx,die_area_um2,30159.9
 cmsrx,excepted_endpoints,1870
 cmsrx,exceptions,40
-cmsrx,hold_slack_ns,0.004132
+cmsrx,hold_slack_ns,0.008088
 cmsrx,max_delays_ns,0.941
 cmsrx,period_ns,0.9411
-cmsrx,power_mw,79.8087
-cmsrx,setup_slack_ns,0.013519
+cmsrx,power_mw,79.8088
+cmsrx,setup_slack_ns,0.03356
 cmsrx,synth_cells,58282
 cmsrx,timed_endpoints,47839
 cmsrx,wire_length_um,301819
