@@ -7,32 +7,37 @@ decodes the RS(33,17) header and hands the corrected chip stream, the estimate
 and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
-**Status: signed off, release 1.0 (commit fa85009).** `make signoff
-THREADS=8` from a clean checkout of commit 281a3df (run 7) gives `SIGNOFF PASS
-cmsrx: 28 passed` (the lock check had no locked limits beside that clone), and
-`signoff run signoff/cmsrx.toml --release` on the same build, with the locked
-limits in place, gives `SIGNOFF PASS cmsrx: 30 passed; not applicable: frozen,
+**Status: signed off, release 1.1 (commit 097b9fb).** `make signoff
+THREADS=8` from a clean checkout of commit 1dfe06d (run 10) gives `SIGNOFF PASS
+cmsrx: 29 passed` (the lock check among them), and `signoff run
+signoff/cmsrx.toml --release` on the same build gives `SIGNOFF PASS cmsrx: 30 passed; not applicable: frozen,
 antenna, levels, faults`. signoff/pending is empty, and there is no
-tb/pending. Every figure below comes from run 7 unless it names another run.
+tb/pending. Every figure below comes from run 10 unless it names another run.
 
-<img src="runs/r07_units.png" width="260" alt="cmsrx, final database of run 7, cells coloured by unit">
+<img src="runs/r10_units.png" width="260" alt="cmsrx, final database of run 10, cells coloured by unit">
 
-The picture shows run 7's routed cells coloured by unit beside the SRAM
+The picture shows run 10's routed cells coloured by unit beside the SRAM
 macros, the lane fences and the pins (flow/picture.py --units).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 of cmsrx is commit fa85009. It holds the RTL (fb87f43),
-constraints, flow, bench and sign-off configuration of commit 281a3df
-unchanged, as built from a clean checkout and signed off in run 7, with that
+Release 1.1 of cmsrx is commit 097b9fb. It holds the RTL (fb87f43),
+constraints, flow, bench and sign-off configuration of commit 1dfe06d
+unchanged, as built from a clean checkout and signed off in run 10, with that
 run's record: runs/signoff.csv and runs/lane_clocks.rst as the run wrote them
-([runs/r07_release.rst](runs/r07_release.rst)). Later commits change only the
-README, the run records, a diagnostic script outside the flow
-(scripts/setup_whatif.tcl) and an opt-in flow step that `make signoff` leaves
-off (flow/size_scan_starts.tcl, run 8). The release bars, run on run 7's build with that signoff.csv, passed:
+([runs/r10_release.rst](runs/r10_release.rst)). Later commits change only
+the README. The release bars, run on run 10's build with that signoff.csv,
+passed:
 
     signoff run signoff/cmsrx.toml --release -j 8 --out build/signoff/release
     SIGNOFF PASS cmsrx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 differs from release 1.0 (commit fa85009, run 7) by one flow
+stage: an ECO on the routed database (flow/eco.tcl) that swaps cells between
+their LVT, RVT and SLVT flavours against extracted parasitics. In run 10 it
+swapped 18 flops and added, moved and rerouted nothing; func setup at SS rose
+from +13.5 to +33.6 ps and hold at FF from +4.1 to +8.1 ps in both modes
+(runs/r09_eco.rst). Every other figure is release 1.0's.
 
 What the chip team takes:
 
@@ -71,24 +76,24 @@ typical-only timing and power views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +13.5 ps (SS), hold +4.1 ps worst (FF), extracted (estimate) | run 7, signoff |
-| Scan shift mode, 10 ns | setup and hold met | setup +278.8 ps (SS), hold +27.7 / +14.3 / +4.1 ps (SS / TT / FF) | run 7, signoff |
-| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput, run 7 |
-| Cells | about 50,000, fingers 4 to 12 | 58,282 synthesized at four fingers (67,285 at eight); 60,971 logic cells routed | runs 0, 3 and 7 |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 342.1 / 252.9 ps, 62.8 / 59.8 ps | run 7, checks/clock_tree.tcl |
-| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 83.8, 0.8, 18.0 ps | run 7, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Same at FF | 120, 20, 40 ps | 51.0, 0.8, 17.6 ps | run 7, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 7, signoff clocks |
-| SLVT share | at most 35% of instances | 10.8% of 60,971 logic cells | run 7, checks/slvt_share.tcl |
-| Hold buffers | about 2,000 (aim) | 2,506 (10,879 in run 3) | run 7, runs/r07_release.rst |
-| Power, TT, workload | none set | 79.8 mW (estimate: it rests on the SRAMs' power views and the specification's allowance for them) | run 7, signoff |
-| Static IR drop per rail | 3% | 1.69% VDD, 1.36% VSS, at TT (estimate) | run 7, signoff |
-| Utilization at start | 53% | 52.98% (53.41% with taps) | run 7, checks/utilization.tcl |
+| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +33.6 ps (SS), hold +27.7 / +16.4 / +8.1 ps (SS / TT / FF), extracted (estimate) | run 10, signoff |
+| Scan shift mode, 10 ns | setup and hold met | setup +278.8 ps (SS), hold +27.7 / +16.4 / +8.1 ps (SS / TT / FF) | run 10, signoff |
+| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput, run 10 |
+| Cells | about 50,000, fingers 4 to 12 | 58,282 synthesized at four fingers (67,285 at eight); 60,971 logic cells routed | runs 0, 3 and 10 |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 342.1 / 252.9 ps, 62.8 / 59.8 ps | run 10, checks/clock_tree.tcl |
+| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 83.8, 0.8, 18.0 ps | run 10, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Same at FF | 120, 20, 40 ps | 51.0, 0.8, 17.6 ps | run 10, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 10, signoff clocks |
+| SLVT share | at most 35% of instances | 10.8% of 60,971 logic cells | run 10, checks/slvt_share.tcl |
+| Hold buffers | about 2,000 (aim) | 2,506 (10,879 in run 3) | run 10, runs/r10_release.rst |
+| Power, TT, workload | none set | 79.8 mW (estimate: it rests on the SRAMs' power views and the specification's allowance for them) | run 10, signoff |
+| Static IR drop per rail | 3% | 1.69% VDD, 1.36% VSS, at TT (estimate) | run 10, signoff |
+| Utilization at start | 53% | 52.98% (53.41% with taps) | run 10, checks/utilization.tcl |
 | Die area (goal) | at most 30,160 um2 | 30,159.9 um2 | outline, signoff goals |
-| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 7, signoff routing |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck) | run 7, signoff |
-| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20 | run 7, signoff mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, then with `--release` 30 passed | run 7, signoff |
+| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 10, signoff routing |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck) | run 10, signoff |
+| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20 | run 10, signoff mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, then with `--release` 30 passed | run 10, signoff |
 
 ## What is open
 
@@ -98,25 +103,26 @@ none of them against a limit:
 - Hold buffers: 2,506 against an aim of about 2,000. 1,604 are on functional
   paths at the 15 ps margin, 295 on scan-input hops at the 10 ps scan margin,
   and 607 come from the shift repair, which times the scan ports 60 ps wider
-  than the constraints (runs/r06_closure.rst, runs/r07_release.rst).
+  than the constraints (runs/r06_closure.rst, runs/r07_release.rst). Run 10
+  has the same 2,506: the ECO stage adds no cell.
 - Margins: the closure work's structures cost margin, which the closure was
-  to keep. Func setup at SS is +13.5 ps (run 3: +26.8 ps; run 6: +16.9 ps,
-  the same flow routed at 14 threads), func hold at FF +4.1 ps (run 3:
-  +4.9 ps), and core_clk's insertion leaves 7.9 ps of its 350 ps at SS. The worst setup path starts at an SDFHx1 that drives 11
-  loads and ends through a hold buffer that global-route repair added
-  (runs/r07_paths.rst). scripts/setup_whatif.tcl shows +19.4 ps with three
-  start flops sized up to SDFHx3, which the flow's do-not-use list of SDF*
-  cells forbids to repair. Run 8 tried that sizing after the tree as an
-  opt-in step (flow/size_scan_starts.tcl, off in `make signoff`): setup rose
-  to +19.3 ps, but on the same unsized RAKE path, by placement and routing
-  noise, while the step sized two other flops that the tree-stage estimate
-  ranked worst; it is not adopted (runs/r08_scan_flop_sizing.rst).
+  to keep: func setup at SS fell from +26.8 ps (run 3) to +13.5 ps (run 7),
+  func hold at FF from +4.9 to +4.1 ps. The ECO stage on the routed database
+  (flow/eco.tcl, run 9 and run 10) restored them to +33.6 and +8.1 ps with 18
+  flavour swaps. core_clk's insertion still leaves 7.9 ps of its 350 ps at SS
+  (342.1 ps); the ECO does not touch the trees.
 - Restitching leaves three repeaters on scan inputs with no load, where a
   scan_in port reached its first flop through more than one buffer. The views'
   readback names them (wire4319, wire4321, wire4323 on scan_in 6, 1 and 0).
-- A routed-database ECO was tried and dropped: the detailed router routed
-  every net again on top of the existing wires (runs/r05_closure_structures.rst).
-  No miss was left for one to fix.
+- The ECO stage only swaps flavours, which need no placement or routing. An
+  ECO that adds or resizes cells (hold buffers, larger flops) would need
+  incremental routing; one such attempt was dropped when the detailed router
+  routed every net again on top of the existing wires
+  (runs/r05_closure_structures.rst). The stage guards the mode that is not
+  loaded with a table of per-cell slacks less the change in the loaded mode,
+  an estimate; the sign-off then times both modes at every corner.
+- The TT corner is not loaded in the ECO stage (the flow knows SS and FF);
+  the sign-off times it.
 - An earlier path of 0.8 at odd taps 11, 13 or 15 was seen to leave FREQ_WORD
   18 to 39 LSB from the offset, beyond the bench's 16 LSB (tb/plan.rst). No
   committed case uses such a channel.
@@ -155,11 +161,12 @@ fakeram7_128x64.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs: the model self-test, the cases against their generator, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan targets, and signoff's lock, design, bench, coverage and mutant checks. It ends with a line `N passed, M failed`. |
-| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (2 h 27 min in run 7) |
+| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (2 h 27 min in run 10) |
 | `make views`, `make check-views`, `make check-views-self-test` | The hand-off views from the final database into build/views, their readback against the flat netlist, and the readback shown failing on damaged views |
 | `make bench` | The twelve bench runs in Verilator, locally |
 | `make check-model`, `make check-cases` | Model self-test; regenerate the cases and compare |
-| `make flow-place`, `flow-dp`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | The flow stage by stage, each from the previous saved database, in build/flow |
+| `make flow-place`, `flow-dp`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | The flow stage by stage, each from the previous saved database, in build/flow; `flow-final` includes the ECO stage |
+| `make flow-eco` | The ECO stage alone (flavour swaps against extracted parasitics, flow/eco.tcl), on 5_route.odb as it stands; `flow-final` runs it on the routed and named database |
 | `make flow-report FLOW_STAGE=cts\|grt\|final` | Slack in func and shift, clock and lane figures and cell counts of a stage at SS and FF |
 | `make checks`, `make checks-self-test` | The own checks, and each one shown failing on a bad input |
 
