@@ -26,8 +26,10 @@ change in the GDS. The clock trees, clock gates and the do-not-touch cells
 - Hold at every corner: each cell of the worst hold path, the capturing
   register included, is tried in each slower flavour, and the swap that
   raises that endpoint most is kept, provided setup through the cell keeps
-  30 ps (or loses nothing) in both modes. A slower cell can lower no hold
-  slack anywhere, so only setup needs a guard.
+  30 ps in func (in the func session directly, in the shift session from the
+  func table). Shift setup, with over 278 ps to spare, is not guarded but
+  timed again in the report phase. A slower cell can lower no hold slack
+  anywhere, so only setup needs a guard.
 - One mode is loaded a session. The other mode's check is judged from a
   table of per-cell slacks that the session with that mode loaded wrote, less
   the change the swap made to the loaded mode at the same cell. The phases
