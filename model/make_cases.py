@@ -381,6 +381,15 @@ def spread():
     # The earlier path sits on an odd tap and outranks every tap before it, so it holds finger 0 until
     # the strongest path arrives
     case.frame(2, {9: 0.8, 32: 1.0})
+    case.fill(600)
+
+    # Earlier paths on odd taps put their SFD into the last SYNC window of the strongest path, and a
+    # later one leaves part of its first window empty
+    case.frame(2, {5: 0.9, 32: 1.0}, offset_hz=1.5e6)
+    case.fill(600)
+    case.frame(2, {19: 0.8, 32: 1.0}, offset_hz=-1.0e6)
+    case.fill(600)
+    case.frame(2, {32: 1.0, 47: 0.9}, offset_hz=1.5e6)
     tail(case)
     return case
 
