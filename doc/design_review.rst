@@ -6,7 +6,9 @@ The plan of the block was reviewed before design work by reviewers who had no
 part in it and who were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show. Rows 1
 to 9 come from that review and rows 10 to 14 from a second review of the
-revised plan. Each fault was fixed in the plan, and no fix relaxes a target.
+revised plan. Row 15 was found after release 1.1, when the reference model was
+swept over two-path channels. Its fix was worked through the model before the
+RTL changed and has had no independent review. Each fault was fixed in the plan, and no fix relaxes a target.
 The last column names the testbench run or flow check that covers the fix. The
 results are kept with the runs.
 
@@ -135,3 +137,14 @@ results are kept with the runs.
      - A decision-directed phase tracker in the RAKE, which follows up to
        52.7 kHz.
      - ``phase_drift``
+   * - 15
+     - A path 27 chips before the strongest, at 0.9 of its amplitude, puts its
+       SFD into the window of the last SYNC repetition. The last loop update
+       is then wrong and nothing follows it, so FREQ_WORD ends 96 LSB off at
+       1.5 MHz and the header fails. Earlier paths on odd taps give up to
+       102 LSB in the model.
+     - High
+     - The loop takes its angle from the first half of each window, which no
+       earlier path's SFD reaches, at a gain of 1/4. The model's worst error
+       over the channel set falls to 14 LSB without noise.
+     - ``spread``

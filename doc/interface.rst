@@ -372,7 +372,8 @@ read-only registers are ignored, and bits not listed below read 0.
      - LOOP_CFG
      - RW
      - 0x101
-     - [3:0] LOOP_SHIFT, [8] frequency loop enable
+     - [3:0] LOOP_SHIFT, the loop gain 2\ :sup:`-(LOOP_SHIFT+2)` of the
+       measured offset (1/4 after reset), [8] frequency loop enable
    * - 0x010
      - STATUS
      - RO
@@ -383,7 +384,8 @@ read-only registers are ignored, and bits not listed below read 0.
      - FREQ_WORD
      - RO
      - 0
-     - [31:0] fw at the last SFD, sign-extended
+     - [31:0] fw at the last SFD, sign-extended, in units of
+       2\ :sup:`-20` turn per chip
    * - 0x018
      - STREAM_PHASE
      - RO

@@ -333,10 +333,22 @@ correlations of half the SYNC peak there. Set SYNC_THRESH above half of the
 peak that the SYNC gives at your signal level, and below about 80% of it to
 leave room for noise and frequency offset.
 
-A CORDIC in vectoring mode gives the angle of each repetition's peak
-C\ :sub:`k`, and the detector keeps the angle of the previous one. The step
+The angle that the loop uses is not that of the peak C\ :sub:`k` but that of
+the first half of its window,
+
+::
+
+   H_k = sum over i = 0..63 of a128[i] x[p_k - 127 + i]
+
+which the correlator forms as the delayed term of its last stage (the
+correlation of the older 64 chips of the window, before the newer half is
+subtracted). The peak position still comes from the whole correlation.
+`Angle from the first half`_ gives the reason.
+
+A CORDIC in vectoring mode gives the angle of each repetition's H\ :sub:`k`,
+and the detector keeps the angle of the previous one. The step
 theta\ :sub:`k` is the difference of the two, wrapped to 12 bits in units of
-2\ :sup:`-12` turn, which is the angle of C\ :sub:`k` conj(C\ :sub:`k-1`). If
+2\ :sup:`-12` turn, which is the angle of H\ :sub:`k` conj(H\ :sub:`k-1`). If
 \|theta\ :sub:`k`\| exceeds a quarter turn (1024) and k >= 2, the sequence
 has been inverted and the SFD is found at T0 = p\ :sub:`k`. Otherwise the loop
 updates the frequency word if LOOP_CFG[8] is set.
@@ -350,15 +362,85 @@ exact arctangent is 3.1 units of 2\ :sup:`-12` turn.
 
 ::
 
-   fw <- fw + ((2 theta) >>> LOOP_SHIFT)
+   fw <- fw + (theta >>> LOOP_SHIFT)
 
 theta is measured over 128 chips, so 2 theta is the whole correction in units
-of 2\ :sup:`-20` turn per chip. The reset value LOOP_SHIFT = 1 removes half of
-the measured offset at each repetition. Repetition 1 updates the loop too, and
-the receiver is locked (sync_locked) from repetition 2. From the SFD repetition
-on, the loop is frozen until the next search start. Because the step
-measures up to half a turn per repetition, offsets up to +-6.75 MHz at
+of 2\ :sup:`-20` turn per chip. The reset value LOOP_SHIFT = 1 removes a
+quarter of the measured offset at each repetition. Repetition 1 updates the
+loop too, and the receiver is locked (sync_locked) from repetition 2. From the
+SFD repetition on, the loop is frozen until the next search start. Because the
+step measures up to half a turn per repetition, offsets up to +-6.75 MHz at
 1.728 Gchip/s are measured without aliasing.
+
+Angle from the first half
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path that arrives d chips before the strongest one (1 <= d <= 31) starts its
+SFD d chips before the strongest path does. The window of the last SYNC
+repetition, which ends on the strongest path's last SYNC chip, therefore holds
+the first d inverted chips of the earlier path, and the peak of that repetition
+carries a term that the repetitions before it lack. Because pi/2-BPSK turns a
+path by a quarter turn for each chip of delay, the term lies across the peak
+for an odd d and along it for an even d. The step into the last SYNC
+repetition is then wrong by an angle that only the SFD would reveal, and it is
+the last update that the loop makes, so nothing corrects it. A path that
+arrives later disturbs the first window instead, and the updates after it
+remove the error.
+
+With the angle of the whole window (release 1.1), the reference model leaves
+FREQ_WORD up to 102 LSB from the offset for a path of 0.9 at 27 chips before
+the strongest, and up to 90 LSB for 0.8 (table below). On the RTL of that
+release, frame 2 of the ``spread`` case (0.9 at 27 chips earlier, 1.5 MHz) ends
+96 LSB off, and its header is uncorrectable.
+
+The first half of the window ends 64 chips before the peak, so the SFD of any
+path up to 64 chips earlier never reaches it, and it repeats exactly from one
+SYNC repetition to the next. It has half the signal of the whole window, so its
+angle is noisier. The loop update lands 36 chips or less after the peak, which
+is inside the next repetition's first half. With the gain of 1/2 of release 1.1
+that makes the loop ring, so the update is theta rather than 2 theta shifted by
+LOOP_SHIFT, and the reset gain is 1/4. The SFD repetition is found from the
+same half: its first half holds the first 64 SFD chips of the strongest path
+and of every path up to 64 chips earlier.
+
+Frequency accuracy
+~~~~~~~~~~~~~~~~~~
+
+The whole stream is derotated with the frozen fw. The RAKE's phase tracker
+steps psi by 8 units of 2\ :sup:`-12` turn per 64-chip symbol, so it follows a
+residual frequency of at most 2\ :sup:`-9` turn per symbol, which is 32 LSB of
+fw. Beyond that, the phase lags by (e - 32) / 4 units per symbol, and in the
+reference model a one-block header (264 symbols) at noise rms 1.5 and 3.0
+decodes without a bit error up to 40 LSB and fails at 48 LSB. The receiver
+therefore requires \|fw - f\| <= 32 LSB at the SFD, where f is the offset in
+units of 2\ :sup:`-20` turn per chip.
+
+The loop's quantization takes part of that. theta has a unit of 2 LSB of
+measured offset and the update truncates theta >>> 1, so the loop leaves a
+residual under 4 LSB alone. The CORDIC's error of up to 3.1 units is 6 LSB of
+measured offset, of which the last update applies a quarter. Together this is
+up to 8 LSB that the reference model, with an exact arctangent, does not show.
+The testbench therefore allows 24 LSB (32 less 8) between FREQ_WORD and the
+offset of each frame.
+
+The accuracy holds over this channel set: one path and a second of up to 0.9 of
+its amplitude, 1 to 31 chips before or after it, offsets from -1 MHz to 2 MHz,
+at a peak component of 20 LSB with no noise or with noise of rms 1.5 LSB per
+rail. The reference model was swept over the set, 5,456 frames for each loop
+(``model/frequency_sweep.py``, tables in the run records). The worst error is:
+
+.. list-table:: Worst \|FREQ_WORD - offset\| of the reference model over the channel set, LSB
+   :header-rows: 1
+
+   * - Loop
+     - No noise
+     - Noise rms 1.5
+   * - Release 1.1 (whole window, gain 1/2)
+     - 102 (0.9 at 27 chips earlier)
+     - 109 (0.9 at 27 chips earlier)
+   * - Release 1.2 (first half, gain 1/4)
+     - 14 (0.9 at 13 chips later)
+     - 21 (0.9 at 28 chips later)
 
 At the SFD the detector gives sfd_found (one cycle), sfd_index = T0 and
 stream_phase, the value of acc for chip T0 + 1 - 32, which is the phase of chip

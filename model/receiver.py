@@ -211,12 +211,17 @@ def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True
         corr_q = correlate(history_q, A128)
         first = position - len(corr_i)
 
+        # Take the angle from the first half of each window, which the SFD of a path up to 64 chips
+        # earlier than the strongest never reaches
+        half_i = correlate(history_i[:len(history_i) - 64], A128[:64])
+        half_q = correlate(history_q[:len(history_q) - 64], A128[:64])
+
         # Step the peak windows chip by chip
         for k in range(len(corr_i)):
             n = first + k
             if n < start + 128:
                 continue
-            value = complex(corr_i[k], corr_q[k])
+            value = complex(half_i[k], half_q[k])
             magnitude = abs(corr_i[k]) + abs(corr_q[k])
             if window is None:
                 if peaks or magnitude < thresh:
@@ -247,7 +252,7 @@ def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True
                 t0 = found[1]
                 return t0, fw, phase_of[t0 + 1 - PRE]
             if loop_enable:
-                update = int(signed(fw + ((2 * theta) >> loop_shift), 20))
+                update = int(signed(fw + (theta >> loop_shift), 20))
                 pending.append((found[1] + latency, update))
     return None
 

@@ -14,12 +14,10 @@ module freq_loop (
   output logic [19:0]        freq_word
 );
 
-  logic signed [12:0] doubled;
-  logic signed [12:0] increment;
+  logic signed [11:0] increment;
 
-  // Scale the angle per repetition to a step per chip and apply the loop gain
-  assign doubled = {theta, 1'b0};
-  assign increment = doubled >>> cfg_loop_shift;
+  // Apply the loop gain to the angle per repetition, which is twice the step per chip
+  assign increment = theta >>> cfg_loop_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n || search_start)

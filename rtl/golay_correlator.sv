@@ -24,7 +24,11 @@ module golay_correlator (
   output logic [14:0] corr_b0_i,
   output logic [14:0] corr_b0_q,
   output logic [14:0] corr_b1_i,
-  output logic [14:0] corr_b1_q
+  output logic [14:0] corr_b1_q,
+  output logic [13:0] corr_h0_i,
+  output logic [13:0] corr_h0_q,
+  output logic [13:0] corr_h1_i,
+  output logic [13:0] corr_h1_q
 );
 
   logic        take;
@@ -121,6 +125,8 @@ module golay_correlator (
     logic signed [13:0] a6_even, a6_odd, b6_even, b6_odd;
     logic signed [14:0] a7_even, a7_odd, b7_even, b7_odd;
     logic signed [14:0] a7_even_q, a7_odd_q, b7_even_q, b7_odd_q;
+    logic signed [13:0] h7_even, h7_odd;
+    logic signed [13:0] h7_even_q, h7_odd_q;
 
     assign chip_even = (part == 0) ? derot_chip0_i : derot_chip0_q;
     assign chip_odd = (part == 0) ? derot_chip1_i : derot_chip1_q;
@@ -128,15 +134,18 @@ module golay_correlator (
     // Stages 1 to 3
     golay_stage #(.WIDTH(8), .DELAY(1), .A_DELAYED_SIGN(-1), .A_DIRECT_SIGN(1), .B_DELAYED_SIGN(1), .B_DIRECT_SIGN(1)) u_stage1 (
       .clk (first_clock), .a_even (chip_even), .a_odd (chip_odd), .b_even (chip_even), .b_odd (chip_odd),
-      .a_even_out (a1_even), .a_odd_out (a1_odd), .b_even_out (b1_even), .b_odd_out (b1_odd));
+      .a_even_out (a1_even), .a_odd_out (a1_odd), .b_even_out (b1_even), .b_odd_out (b1_odd),
+      .a_even_delayed (), .a_odd_delayed ());
 
     golay_stage #(.WIDTH(9), .DELAY(8), .A_DELAYED_SIGN(1), .A_DIRECT_SIGN(1), .B_DELAYED_SIGN(-1), .B_DIRECT_SIGN(1)) u_stage2 (
       .clk (first_clock), .a_even (a1_even), .a_odd (a1_odd), .b_even (b1_even), .b_odd (b1_odd),
-      .a_even_out (a2_even), .a_odd_out (a2_odd), .b_even_out (b2_even), .b_odd_out (b2_odd));
+      .a_even_out (a2_even), .a_odd_out (a2_odd), .b_even_out (b2_even), .b_odd_out (b2_odd),
+      .a_even_delayed (), .a_odd_delayed ());
 
     golay_stage #(.WIDTH(10), .DELAY(2), .A_DELAYED_SIGN(1), .A_DIRECT_SIGN(1), .B_DELAYED_SIGN(1), .B_DIRECT_SIGN(-1)) u_stage3 (
       .clk (first_clock), .a_even (a2_even), .a_odd (a2_odd), .b_even (b2_even), .b_odd (b2_odd),
-      .a_even_out (a3_even), .a_odd_out (a3_odd), .b_even_out (b3_even), .b_odd_out (b3_odd));
+      .a_even_out (a3_even), .a_odd_out (a3_odd), .b_even_out (b3_even), .b_odd_out (b3_odd),
+      .a_even_delayed (), .a_odd_delayed ());
 
     always_ff @(posedge first_clock) begin
       a3_even_q <= a3_even;
@@ -148,11 +157,13 @@ module golay_correlator (
     // Stages 4 and 5
     golay_stage #(.WIDTH(11), .DELAY(4), .A_DELAYED_SIGN(-1), .A_DIRECT_SIGN(1), .B_DELAYED_SIGN(1), .B_DIRECT_SIGN(1)) u_stage4 (
       .clk (second_clock), .a_even (a3_even_q), .a_odd (a3_odd_q), .b_even (b3_even_q), .b_odd (b3_odd_q),
-      .a_even_out (a4_even), .a_odd_out (a4_odd), .b_even_out (b4_even), .b_odd_out (b4_odd));
+      .a_even_out (a4_even), .a_odd_out (a4_odd), .b_even_out (b4_even), .b_odd_out (b4_odd),
+      .a_even_delayed (), .a_odd_delayed ());
 
     golay_stage #(.WIDTH(12), .DELAY(16), .A_DELAYED_SIGN(1), .A_DIRECT_SIGN(-1), .B_DELAYED_SIGN(1), .B_DIRECT_SIGN(1)) u_stage5 (
       .clk (second_clock), .a_even (a4_even), .a_odd (a4_odd), .b_even (b4_even), .b_odd (b4_odd),
-      .a_even_out (a5_even), .a_odd_out (a5_odd), .b_even_out (b5_even), .b_odd_out (b5_odd));
+      .a_even_out (a5_even), .a_odd_out (a5_odd), .b_even_out (b5_even), .b_odd_out (b5_odd),
+      .a_even_delayed (), .a_odd_delayed ());
 
     always_ff @(posedge second_clock) begin
       a5_even_q <= a5_even;
@@ -164,17 +175,21 @@ module golay_correlator (
     // Stages 6 and 7
     golay_stage #(.WIDTH(13), .DELAY(32), .A_DELAYED_SIGN(1), .A_DIRECT_SIGN(-1), .B_DELAYED_SIGN(1), .B_DIRECT_SIGN(1)) u_stage6 (
       .clk (third_clock), .a_even (a5_even_q), .a_odd (a5_odd_q), .b_even (b5_even_q), .b_odd (b5_odd_q),
-      .a_even_out (a6_even), .a_odd_out (a6_odd), .b_even_out (b6_even), .b_odd_out (b6_odd));
+      .a_even_out (a6_even), .a_odd_out (a6_odd), .b_even_out (b6_even), .b_odd_out (b6_odd),
+      .a_even_delayed (), .a_odd_delayed ());
 
     golay_stage #(.WIDTH(14), .DELAY(64), .A_DELAYED_SIGN(1), .A_DIRECT_SIGN(-1), .B_DELAYED_SIGN(1), .B_DIRECT_SIGN(1)) u_stage7 (
       .clk (third_clock), .a_even (a6_even), .a_odd (a6_odd), .b_even (b6_even), .b_odd (b6_odd),
-      .a_even_out (a7_even), .a_odd_out (a7_odd), .b_even_out (b7_even), .b_odd_out (b7_odd));
+      .a_even_out (a7_even), .a_odd_out (a7_odd), .b_even_out (b7_even), .b_odd_out (b7_odd),
+      .a_even_delayed (h7_even), .a_odd_delayed (h7_odd));
 
     always_ff @(posedge third_clock) begin
       a7_even_q <= a7_even;
       a7_odd_q <= a7_odd;
       b7_even_q <= b7_even;
       b7_odd_q <= b7_odd;
+      h7_even_q <= h7_even;
+      h7_odd_q <= h7_odd;
     end
   end
 
@@ -186,5 +201,11 @@ module golay_correlator (
   assign corr_a1_q = g_part[1].a7_odd_q;
   assign corr_b0_q = g_part[1].b7_even_q;
   assign corr_b1_q = g_part[1].b7_odd_q;
+
+  // The delayed term of stage 7 is the correlation of the older half of the window
+  assign corr_h0_i = g_part[0].h7_even_q;
+  assign corr_h1_i = g_part[0].h7_odd_q;
+  assign corr_h0_q = g_part[1].h7_even_q;
+  assign corr_h1_q = g_part[1].h7_odd_q;
 
 endmodule

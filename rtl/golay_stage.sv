@@ -16,7 +16,9 @@ module golay_stage #(
   output logic signed [WIDTH:0]   a_even_out,
   output logic signed [WIDTH:0]   a_odd_out,
   output logic signed [WIDTH:0]   b_even_out,
-  output logic signed [WIDTH:0]   b_odd_out
+  output logic signed [WIDTH:0]   b_odd_out,
+  output logic signed [WIDTH-1:0] a_even_delayed,
+  output logic signed [WIDTH-1:0] a_odd_delayed
 );
 
   logic signed [WIDTH-1:0] delayed_even;
@@ -62,6 +64,9 @@ module golay_stage #(
     assign delayed_even = line_even[PAIRS-1];
     assign delayed_odd = line_odd[PAIRS-1];
   end
+
+  assign a_even_delayed = delayed_even;
+  assign a_odd_delayed = delayed_odd;
 
   // Form the sum and difference, keeping a stored sign that saves a negation
   assign a_even_out = combine(delayed_even, b_even, A_DELAYED_SIGN, A_DIRECT_SIGN);

@@ -14,6 +14,10 @@ module sync_detector (
   input  logic [14:0]        corr_a0_q,
   input  logic [14:0]        corr_a1_i,
   input  logic [14:0]        corr_a1_q,
+  input  logic [13:0]        corr_h0_i,
+  input  logic [13:0]        corr_h0_q,
+  input  logic [13:0]        corr_h1_i,
+  input  logic [13:0]        corr_h1_q,
   input  logic signed [11:0] theta,
   output logic               take,
   output logic [14:0]        candidate_x,
@@ -59,6 +63,7 @@ module sync_detector (
   logic               a_restart;
   logic [7:0]         a_stamp;
   logic [15:0]        a_magnitude  [2];
+  logic [15:0]        a_half       [2];
   logic signed [15:0] a_difference [2];
   logic               a_upper      [2];
   logic               a_below      [2];
@@ -134,6 +139,15 @@ module sync_detector (
     return 16'(real_abs) - 16'(imaginary_abs);
   endfunction
 
+  // Widen the first-half correlations, whose angle the CORDIC takes
+  logic [14:0] half_i [2];
+  logic [14:0] half_q [2];
+
+  assign half_i[0] = {corr_h0_i[13], corr_h0_i};
+  assign half_q[0] = {corr_h0_q[13], corr_h0_q};
+  assign half_i[1] = {corr_h1_i[13], corr_h1_i};
+  assign half_q[1] = {corr_h1_q[13], corr_h1_q};
+
   // Register stage A
   assign next_start = peak_index + TRACK_FIRST;
   assign start_lead = window_end - next_start;
@@ -151,13 +165,13 @@ module sync_detector (
     a_stamp <= corr_stamp;
     a_magnitude[0] <= magnitude(corr_a0_i, corr_a0_q);
     a_magnitude[1] <= magnitude(corr_a1_i, corr_a1_q);
-    a_difference[0] <= difference(corr_a0_i, corr_a0_q);
-    a_difference[1] <= difference(corr_a1_i, corr_a1_q);
     // A quarter turn by the sign of Q and iteration 0 leave x = |I| + |Q| and |y| = ||I| - |Q||
-    a_upper[0] <= !corr_a0_q[14];
-    a_upper[1] <= !corr_a1_q[14];
-    a_below[0] <= corr_a0_q[14] ? corr_a0_i[14] : (corr_a0_i != '0 && !corr_a0_i[14]);
-    a_below[1] <= corr_a1_q[14] ? corr_a1_i[14] : (corr_a1_i != '0 && !corr_a1_i[14]);
+    for (int chip = 0; chip < 2; chip++) begin
+      a_half[chip] <= magnitude(half_i[chip], half_q[chip]);
+      a_difference[chip] <= difference(half_i[chip], half_q[chip]);
+      a_upper[chip] <= !half_q[chip][14];
+      a_below[chip] <= half_q[chip][14] ? half_i[chip][14] : (half_i[chip] != '0 && !half_i[chip][14]);
+    end
     // Pairs start on even chips, so the window edges are matched on the pair index
     a_start[0] <= corr_index[15:1] == next_start[15:1] && !next_start[0];
     a_start[1] <= corr_index[15:1] == next_start[15:1] && next_start[0];
@@ -337,8 +351,8 @@ module sync_detector (
     b_magnitude <= a_magnitude[pick_second];
     b_index <= {a_index[15:1], pick_second};
     b_stamp <= a_stamp;
-    candidate_x <= a_magnitude[pick_second][15:1];
-    candidate_y <= spread[pick_second][15:1];
+    candidate_x <= a_half[pick_second][14:0];
+    candidate_y <= spread[pick_second][14:0];
     candidate_upper <= a_upper[pick_second];
     candidate_below <= a_below[pick_second];
     candidate_negative <= a_below[pick_second] ^ a_difference[pick_second][15];

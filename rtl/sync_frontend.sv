@@ -126,6 +126,11 @@ module sync_frontend (
     .derot_chip1_q (derot_chip1_q)
   );
 
+  logic [13:0] corr_h0_i;
+  logic [13:0] corr_h0_q;
+  logic [13:0] corr_h1_i;
+  logic [13:0] corr_h1_q;
+
   golay_correlator u_correlator (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -150,7 +155,11 @@ module sync_frontend (
     .corr_b0_i     (corr_b0_i),
     .corr_b0_q     (corr_b0_q),
     .corr_b1_i     (corr_b1_i),
-    .corr_b1_q     (corr_b1_q)
+    .corr_b1_q     (corr_b1_q),
+    .corr_h0_i     (corr_h0_i),
+    .corr_h0_q     (corr_h0_q),
+    .corr_h1_i     (corr_h1_i),
+    .corr_h1_q     (corr_h1_q)
   );
 
   sync_detector u_detector (
@@ -167,6 +176,10 @@ module sync_frontend (
     .corr_a0_q          (corr_a0_q),
     .corr_a1_i          (corr_a1_i),
     .corr_a1_q          (corr_a1_q),
+    .corr_h0_i          (corr_h0_i),
+    .corr_h0_q          (corr_h0_q),
+    .corr_h1_i          (corr_h1_i),
+    .corr_h1_q          (corr_h1_q),
     .theta              (theta),
     .take               (take),
     .candidate_x        (candidate_x),
