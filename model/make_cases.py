@@ -267,6 +267,30 @@ def tail(case):
     case.gap(32)
 
 
+def early_threshold(frame, earlier):
+    """SYNC_THRESH between the two paths' first SYNC peaks, where the earlier path's second peak tops both.
+
+    The search then opens on the strongest path's first peak, and the earlier path's second peak replaces
+    it near the end of the search window, after the window of repetition 1 has begun.
+    """
+    received = channel.multipath(rotate(frame.chips, frame.start), frame.taps)
+    received *= channel.carrier(frame.start + np.arange(len(received)), frame.offset_hz, frame.phase)
+    received *= frame.amplitude / channel.peak_component(received)
+    i, q = channel.quantize(received)
+
+    # Correlate with fw at 0, as in the search window
+    phases = receiver.chip_phases(len(i), 0, 0)
+    out_i, out_q = receiver.derotate(i, q, phases)
+    magnitude = np.abs(receiver.correlate(out_i, A128)) + np.abs(receiver.correlate(out_q, A128))
+    first = STRONGEST
+    window = magnitude[first:first + 128]
+    below = int(np.max(magnitude[:first]))
+    assert below < magnitude[first], "peaks %d before and %d at the strongest path" % (below, magnitude[first])
+    assert np.argmax(window[:124]) == 0 and np.argmax(window) == 128 - earlier, "search window peaks %d and %d" % (
+        np.argmax(window[:124]), np.argmax(window))
+    return (below + int(magnitude[first])) // 2
+
+
 def workload():
     case = Case("workload", 11, 1.5e6, 1.5)
     taps = {32: 1.0, 40: 0.5j, 60: 0.25}
@@ -437,6 +461,18 @@ def full_scale():
     bits = codeword_bits(frame.sent)
     frame.erased = [next(8 * byte + bit for bit in range(8) if not bits[8 * byte + bit]) for byte in range(2, 10)]
     frame.chips[frame.header_start:frame.payload_start] = header_chips(frame.sent, frame.erased)
+
+    # Add a path of 0.9 at 4, then 3 chips before the strongest, below the threshold at its first SYNC peak.
+    # The carrier turns it past the strongest path by its second peak, which replaces the search window's
+    # first peak in the window's second-last pair, so the window of repetition 1, already begun, must be
+    # cancelled. The first peak falls on an even chip, and the carrier phase is set at the frame's first chip.
+    for earlier, gain, start_phase in ((4, 0.9j, 1.09), (3, 0.9, 1.09)):
+        case.fill(600 + (case.position + STRONGEST + 127) % 2)
+        offset = 1.0e6
+        phase = start_phase - 2 * np.pi * offset / channel.CHIP_RATE * case.position
+        frame = case.frame(2, {STRONGEST - earlier: gain, STRONGEST: 1.0}, amplitude=20.0, offset_hz=offset,
+                           phase=phase)
+        case.config(SYNC_THRESH, early_threshold(frame, earlier), frame.start - 300)
     tail(case)
     return case
 
