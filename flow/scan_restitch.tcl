@@ -179,6 +179,35 @@ lassign [scan_hops $block] hops length
 puts "scan_restitch: after, $hops flop-to-flop hops, [shared_leaf_hops $block] within a leaf,\
   [format %.0f $length] um of hops, $index chains written to $::env(CMSRX_SCAN_REPORT)"
 
+# Remove the repeaters left without a load on the scan inputs
+# Each chain joins its scan_in port after the port's first buffer. Repair may
+# have put further repeaters on the old route to the first flop, and those
+# drive nothing once the chain leaves them.
+set repeaters {}
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_in\\\[*" [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set pending [list [$bterm getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      lappend repeaters $inst
+      if {[[$inst findITerm Y] getNet] ne "NULL"} { lappend pending [[$inst findITerm Y] getNet] }
+    }
+  }
+}
+set removed {}
+foreach inst [lreverse $repeaters] {
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} { odb::dbNet_destroy $net }
+}
+puts "scan_restitch: removed [llength $removed] repeaters left without a load on the scan inputs: $removed"
+
 # Drop the stitch nets that no longer drive anything
 foreach net [$block getNets] {
   if {[string match *_scan_QN [$net getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
