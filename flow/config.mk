@@ -65,6 +65,10 @@ export MACRO_ROWS_HALO_Y = 2
 # Power grid
 export PDN_TCL = $(CMSRX_FLOW)/pdn.tcl
 
+# Spare cells
+# The clusters are placed and fixed once the grid is in, before global placement.
+export POST_PDN_TCL = $(CMSRX_FLOW)/spare_cells.tcl
+
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(CMSRX_FLOW)/post_global_place.tcl

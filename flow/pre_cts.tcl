@@ -60,11 +60,12 @@ $trunk_buffer setPlacementStatus PLACED
 lappend muxes $trunk_buffer
 
 # Upsize the clock gates
-# An ICGx1 drove its gated tree's root with up to 161 ps of slew.
+# An ICGx1 drove its gated tree's root with up to 161 ps of slew. The spare
+# clock gates keep their size.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 set gates 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     $inst swapMaster $gate_master
     incr gates
   }

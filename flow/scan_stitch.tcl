@@ -27,8 +27,10 @@ dict for {clock count} $chain_count {
     dict lappend flops_of $clock $inst
   }
 }
+# The spare flops (spare_cells.tcl) have no clock and stay off the chains.
 set loose {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![dict exists $domain_of [$inst getName]]} {
     lappend loose [$inst getName]
   }

@@ -158,10 +158,11 @@ if {$after_routing} { global_route -start_incremental }
 source $::env(CMSRX_FLOW)/scan_hold.tcl
 
 # Hold repair only adds buffers, so the output port buffers' do-not-touch
-# mark is lifted while it runs. The lane delay buffers keep theirs.
+# mark is lifted while it runs. The lane delay buffers and the spare cells
+# keep theirs.
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && ![string match lane_*_delay_* [$inst getName]]} {
+  if {[$inst isDoNotTouch] && ![string match lane_*_delay_* [$inst getName]] && ![string match spare_* [$inst getName]]} {
     lappend held $inst
     $inst setDoNotTouch 0
   }
