@@ -193,3 +193,11 @@ flow-route-summary:
 	@echo "detailed route, $(FLOW_LOGS)/5_2_route.log"
 	@grep "Number of violations" $(FLOW_LOGS)/5_2_route.log | tail -1
 	@grep -h "ANT-0002\|ANT-0001" $(FLOW_LOGS)/5_2_route.log | tail -2
+
+# Cut a released final database down to the frozen start of the next release
+# (outline, rows, pins and macros), for the sign-off's [frozen] section
+RELEASE_START ?= signoff/release_1_1_start.def
+.PHONY: flow-release-start
+flow-release-start:
+	@test -n "$(RELEASE_ODB)" || { echo "flow-release-start: set RELEASE_ODB to the released 6_final.odb"; exit 1; }
+	RELEASE_ODB=$(RELEASE_ODB) RELEASE_START=$(RELEASE_START) $(FLOW_OPENROAD) -exit -no_splash flow/release_start.tcl

@@ -32,6 +32,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after global placement"
 
+# Frozen start
+# The start stands for release 1.1: run 10's final database cut down to its
+# outline and rows, its pins and its ten macros (make flow-release-start).
+# Placement is kept too, and with only the macros in the start it holds
+# them where release 1.1 put them.
+[frozen]
+start = "signoff/release_1_1_start.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
