@@ -125,8 +125,13 @@ def main():
     chains = read_chains(args.chains)
     for index, chain in sorted(chains.items()):
         print("scan_shift: chain %d on %s, %d stages" % (index, chain["clock"], chain["length"]))
+    # The spare flops stay off the chains
     flops = read_scan_flops(args.netlist)
+    spares = {name for name in flops if name.startswith("spare_")}
+    flops -= spares
     listed = [name for chain in chains.values() for name in chain["stages"]]
+    if spares & set(listed):
+        fail("the chains hold %d spare flops, such as %s" % (len(spares & set(listed)), sorted(spares & set(listed))[0]))
     missing = [name for name in listed if name not in flops]
     if missing:
         fail("%d chain stages are not in the netlist, such as %s" % (len(missing), missing[0]))

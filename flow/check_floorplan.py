@@ -310,7 +310,8 @@ def main():
             elif words:
                 check(False, "unread line in %s: %s" % (args.domains, line.strip()))
     components = placed["components"]
-    flops = {name for name, c in components.items() if is_flop(c["master"])}
+    spares = {name for name, c in components.items() if is_flop(c["master"]) and name.startswith("spare_")}
+    flops = {name for name, c in components.items() if is_flop(c["master"])} - spares
     plain = sorted(name for name in flops if not components[name]["master"].startswith("SDFH"))
     check(not plain, "every flop is a scan flop (%d are not%s)" % (len(plain), ", such as " + plain[0] if plain else ""))
     net_of_pin = {}
@@ -368,6 +369,7 @@ def main():
     check(len(stitched) == 16, "%d chains from scan_in to scan_out (16)" % len(stitched))
     check(all(end == "scan_out" + port[7:] for port, end, _ in stitched), "each chain ends on the scan_out of its own index")
     check(seen == flops, "every flop on a chain (%d of %d)" % (len(seen & flops), len(flops)))
+    check(not seen & spares, "no spare flop on a chain (%d of %d)" % (len(seen & spares), len(spares)))
     count = {}
     for port, end, chain in stitched:
         clocks = {domains.get(flop, "none") for flop in chain}
