@@ -394,6 +394,66 @@ edge and scan_out needed 3 ns before the next one, both counted from the mean
 arrival of scan_clk at the block's registers.
 
 
+Spare cells
+===========
+
+The block carries spare cells, so that a later functional fix can be made in
+metal alone. They are placed in clusters of ten cells on a grid of 8 columns
+and 12 rows over the core. A grid point whose cluster would touch a macro, its
+2 um halo or the strip beside the lane pins is left empty, which leaves 62
+clusters and 620 cells (run 11). Every cluster lies in one row, and its cells
+abut in the order of the table below.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Kind
+     - Cell
+     - Use
+   * - tie_low
+     - TIELOx1_ASAP7_75t_L
+     - Drives every input of the cluster low (net ``spare_NN_low``)
+   * - inv0, inv1
+     - INVx1_ASAP7_75t_L
+     - Inverters; inv1 also gives the select's complement for the mux
+   * - nand2, nor2
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - Two-input gates
+   * - aoi21, oai21
+     - AOI21x1_ASAP7_75t_L, OAI21x1_ASAP7_75t_L
+     - Complex gates
+   * - mux
+     - AO22x1_ASAP7_75t_L
+     - 2:1 mux with inv1, since the kit has no mux cell
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - Scan flop of the kind the scan swap uses
+   * - clock_gate
+     - ICGx1_ASAP7_75t_R
+     - Clock gate, the cell of the RTL's clock_gate wrapper
+
+Each instance is named ``spare_NN_kind``, where NN numbers the clusters from
+00 in rows from south to north and west to east within a row (for example
+``spare_07_nand2``). You can find them in the final netlist and DEF by that
+prefix, in OpenROAD with ``get_cells spare_*``, and in the database with
+``[ord::get_db_block] findInst spare_07_nand2``. The cells are fixed and
+marked do-not-touch, so repair, the clock trees, the scan stitch and the ECO
+stage pass over them. None of them is on a scan chain or a clock tree.
+Their outputs are open, and every input, the flop's and the clock gate's
+clock pins among them, sits on the cluster's tie-low net.
+
+For a metal-only fix, take the spare cluster nearest to the logic to be
+changed. Disconnect each input that the fix uses from ``spare_NN_low``,
+connect it to its new signal, and connect the output to the loads. Inputs
+that the fix does not use stay tied. The base layers, fill included, stay as
+they are, and only the wires and vias change. A spare flop that is to hold
+state needs its CLK joined to a leaf of its clock's tree near the cluster,
+and it stays off the scan chains unless the chain is rewired to take it.
+The fixed layout must then be compared with its start under the
+sign-off's frozen check.
+
+
 Views
 =====
 
