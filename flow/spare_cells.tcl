@@ -118,7 +118,7 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
 
     # Tie every input of the cluster low
     set prefix [format spare_%02d $cluster]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     set cursor $x
     dict for {kind master_name} $kinds {
       set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$kind]
@@ -145,7 +145,7 @@ foreach inst [$block getInsts] {
   incr count
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_tie_low [$net getName]]} { $net setDoNotTouch 1 }
+  if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }
 }
 puts "spare_cells: $cluster clusters of [dict size $kinds] cells, $count cells,\
   [format %.2f [expr {double($cluster_width) / $dbu}]] um wide; $skipped grid points on a macro, halo or lane strip"
