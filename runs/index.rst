@@ -131,3 +131,13 @@ something.
      - 0
      - cells 9,380 (signoff), die 30,160
      - r10_release.rst
+   * - 11
+     - branch flow-spare, from an empty build folder (flow targets one by one, FLOW_CORES=8)
+     - GDS and 25 sign-off checks, SIGNOFF FAIL on goals (bench not run) and record (excepted_endpoints)
+     - +33.8 (func, SS)
+     - 0
+     - func +8.0 (FF); shift +8.0 (FF)
+     - 0
+     - 0
+     - design area 15,281 after detailed placement, die 30,160
+     - r11_spares.rst

@@ -55,6 +55,18 @@ nothing), antenna (the kit has no antenna rules), levels (no hardened block
 inside), faults (no planted fault is listed). The weaknesses that stand are
 listed under "What is open"; none of them fails a check.
 
+## Release 1.2 flow
+
+Release 1.2 keeps release 1.1's outline, pins, pin order and macros. The
+sign-off's frozen check holds them against signoff/release_1_1_start.def,
+which `make flow-release-start` cuts from run 10's final database. The flow
+now places 620 spare cells in 62 clusters after the power grid, so that the
+next functional fix can be made in metal alone (*Nidd-CMSRX integration*,
+Spare cells). They raise the utilization at the floorplan from 52.98% to
+53.26% (run 11). Run 11 built this flow from an empty build folder to GDS;
+what it showed and what was left unrun is in
+[runs/r11_spares.rst](runs/r11_spares.rst).
+
 ## RTL freeze
 
 The RTL is frozen at commit fb87f43 (unchanged since). The outline follows
@@ -111,9 +123,12 @@ none of them against a limit:
   (flow/eco.tcl, run 9 and run 10) restored them to +33.6 and +8.1 ps with 18
   flavour swaps. core_clk's insertion still leaves 7.9 ps of its 350 ps at SS
   (342.1 ps); the ECO does not touch the trees.
-- Restitching leaves three repeaters on scan inputs with no load, where a
-  scan_in port reached its first flop through more than one buffer. The views'
-  readback names them (wire4319, wire4321, wire4323 on scan_in 6, 1 and 0).
+- Release 1.1 holds three repeaters on scan inputs with no load, where a
+  scan_in port reached its first flop through more than one buffer (wire4319,
+  wire4321, wire4323 on scan_in 6, 1 and 0, named by the views' readback). The
+  restitch now removes every buffer below a scan_in port that drives nothing,
+  and in run 11 it removed the three of that run, so the next release will
+  not have them.
 - The ECO stage only swaps flavours, which need no placement or routing. An
   ECO that adds or resizes cells (hold buffers, larger flops) would need
   incremental routing; one such attempt was dropped when the detailed router
@@ -167,6 +182,7 @@ fakeram7_128x64.
 | `make check-model`, `make check-cases` | Model self-test; regenerate the cases and compare |
 | `make flow-place`, `flow-dp`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | The flow stage by stage, each from the previous saved database, in build/flow; `flow-final` includes the ECO stage |
 | `make flow-eco` | The ECO stage alone (flavour swaps against extracted parasitics, flow/eco.tcl), on 5_route.odb as it stands; `flow-final` runs it on the routed and named database |
+| `make flow-release-start RELEASE_ODB=...` | Cuts a released final database down to its outline, rows, pins and macros, the sign-off's frozen start (signoff/release_1_1_start.def) |
 | `make flow-report FLOW_STAGE=cts\|grt\|final` | Slack in func and shift, clock and lane figures and cell counts of a stage at SS and FF |
 | `make checks`, `make checks-self-test` | The own checks, and each one shown failing on a bad input |
 
