@@ -132,7 +132,7 @@ something.
      - cells 9,380 (signoff), die 30,160
      - r10_release.rst
    * - 11
-     - branch flow-spare, from an empty build folder (flow targets one by one, FLOW_CORES=8)
+     - 2397ff4 (release 1.1 RTL, spare cells, frozen start), from an empty build folder (flow targets one by one, FLOW_CORES=8)
      - GDS and 25 sign-off checks, SIGNOFF FAIL on goals (bench not run) and record (excepted_endpoints)
      - +33.8 (func, SS)
      - 0
@@ -141,3 +141,13 @@ something.
      - 0
      - design area 15,281 after detailed placement, die 30,160
      - r11_spares.rst
+   * - 12
+     - 9721ced (release 1.2 loop) with the flow of release 1.1, from an empty build folder (FLOW_CORES=6)
+     - global routing
+     - +7.0 (func, SS, global-route parasitics)
+     - 0
+     - func +10.1 (FF); shift +10.1 (FF)
+     - 0
+     - not routed
+     - cells 65,816 at global routing
+     - r12_loop_preview.rst

@@ -2,7 +2,7 @@ Run 11: spare cells, the frozen start of release 1.2 and the scan-input repeater
 ==================================================================================
 
 Run 11 built the release RTL (fb87f43) from an empty build folder with the
-flow of this branch, stage by stage at eight threads::
+flow of commit 2397ff4, stage by stage at eight threads::
 
    make flow-place flow-cts flow-grt flow-route flow-final FLOW_CORES=8
 
