@@ -228,10 +228,10 @@ its hold time and hold uncertainty (*Nidd-CMSRX specification*, Derivations).
 
 The per-lane report, `runs/lane_clocks.rst <../runs/lane_clocks.rst>`_, gives
 each bit's clock insertion, data delay and mismatch at the capture flop, at SS
-and at FF, from the final database of run 10. There each lane clock reaches its
-capture flops in 83.8 ps at SS and 51.0 ps at FF, with 0.8 ps of spread, and
-the worst bit is 18.0 ps (SS) and 17.6 ps (FF) ahead of its clock, against the
-40 ps above.
+and at FF, from the final database of run 14. There each lane clock reaches its
+capture flops in at most 83.9 ps at SS and 51.1 ps at FF, with at most 1.2 ps
+of spread, and the worst bit is 18.2 ps (SS) and 17.7 ps (FF) ahead of its
+clock, against the 40 ps above.
 
 Demodulator and bus ports
 -------------------------
@@ -321,12 +321,12 @@ typical-only models.
      - VSS
    * - Drop inside the block, from its M9 pins
      - 1.69% (11.8 mV)
-     - 1.36% (9.5 mV)
+     - 1.42% (9.9 mV)
    * - Left for your grid, of the 3%
      - 1.31%
-     - 1.64%
+     - 1.58%
 
-The sign-off measured the drop in run 10 at its power corner, TT at 0.7 V, fed
+The sign-off measured the drop in run 14 at its power corner, TT at 0.7 V, fed
 from the seven M9 straps of each net.
 
 
@@ -354,13 +354,16 @@ Hold both pins steady in each mode. These two modes are the only ones that the
 block is constrained and signed off in, so a capture cycle with test_mode high
 and scan_en low is not timed.
 
-The block holds 16 scan chains with 11,483 stages in all. Chain i runs from
+The block holds 16 scan chains with 11,584 stages in all. Chain i runs from
 scan_in[i] to scan_out[i], and no chain crosses a clock domain. Every stage is
 a scan flop whose chain output is its inverted output, so a chain of odd
 length delivers its input inverted at scan_out. The lengths below are those of
-the scan report of run 10, which also lists the stages of each chain in order.
+the scan report of run 14, which also lists the stages of each chain in order.
+Release 1.2 has 101 more stages than release 1.1, and its lane and hclk
+chains sit on other ports (release 1.1: lclk_q on chain 0, lclk_i on chain 1,
+hclk on chain 6), so scan patterns of release 1.1 do not apply.
 
-.. list-table:: Scan chains (run 10)
+.. list-table:: Scan chains (run 14)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -368,23 +371,23 @@ the scan report of run 10, which also lists the stages of each chain in order.
      - Domain
      - Stages each
      - At scan_out
-   * - 2, 4, 7, 9, 11, 13
+   * - 2, 3, 4, 6, 8, 10, 11, 13, 14
      - core_clk
-     - 844
+     - 852
      - As shifted in
-   * - 3, 5, 8, 10, 12, 14, 15
+   * - 5, 9, 12, 15
      - core_clk
-     - 845
+     - 853
      - Inverted
-   * - 1
+   * - 0
      - lclk_i
      - 136
      - As shifted in
-   * - 0
+   * - 1
      - lclk_q
      - 136
      - As shifted in
-   * - 6
+   * - 7
      - hclk
      - 232
      - As shifted in
@@ -401,7 +404,7 @@ The block carries spare cells, so that a later functional fix can be made in
 metal alone. They are placed in clusters of ten cells on a grid of 8 columns
 and 12 rows over the core. A grid point whose cluster would touch a macro, its
 2 um halo or the strip beside the lane pins is left empty, which leaves 62
-clusters and 620 cells (run 11). Every cluster lies in one row, and its cells
+clusters and 620 cells (runs 11, 13 and 14). Every cluster lies in one row, and its cells
 abut in the order of the table below.
 
 .. list-table:: Cells of a cluster
@@ -506,7 +509,7 @@ hold arcs already hold the block's 5% derates, so give them no check derate.
 
 ``make check-views`` times every port of the flat netlist with its SPEF, and
 of a wrapper on the LEF and the Liberty views used as above, and holds each
-worst port path of the two to 0.5 ps. In run 10 all 483 compared paths of the
+worst port path of the two to 0.5 ps. In run 14 all 483 compared paths of the
 276 ports agreed at SS and at FF. The 16 scan_out paths of ``func``, which are
 bounded without clock latency, are present in the views but not compared.
 

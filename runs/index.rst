@@ -151,3 +151,43 @@ something.
      - not routed
      - cells 65,816 at global routing
      - r12_loop_preview.rst
+   * - 13
+     - 6e09180, from a clean checkout (make signoff THREADS=8)
+     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS, frozen included) and the release bars
+     - +32.0 (func, SS)
+     - 0
+     - func +8.0 (FF); shift +8.0 (FF)
+     - 0
+     - 0
+     - cells 9,581 (signoff), die 30,160
+     - r13_release.rst
+   * - 14
+     - 2d6268c (the design of 6e09180), from a clean checkout on a new machine (make signoff THREADS=8)
+     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS), the release bars and 12 more DRC draws
+     - +32.0 (func, SS)
+     - 0
+     - func +8.0 (FF); shift +8.0 (FF)
+     - 0
+     - 0
+     - cells 9,581 (signoff), die 30,160
+     - r14_release.rst
+   * - 15
+     - placement of run 14; SRAM clocks one buffer earlier (flow/post_cts.tcl changed, not committed), FLOW_CORES=4
+     - global routing
+     - +6.3 (func, SS, global-route parasitics)
+     - 0
+     - func +10.0 (FF); shift +10.0 (FF)
+     - 0
+     - not routed
+     - cells 66,382 at global routing
+     - r15_sram_clock.rst
+   * - 16
+     - placement of run 14; as run 15 with the SRAM clock buffer beside its driver, FLOW_CORES=4
+     - clock tree and shift hold; stopped in global routing
+     - +24.0 (func, SS, after the tree)
+     - 0
+     - not timed after global routing
+     - not routed
+     - not routed
+     - not measured
+     - r15_sram_clock.rst
