@@ -33,10 +33,13 @@ proc clocks_registers {net} {
   return 0
 }
 
-# Hang each SRAM on the register tree through a leaf buffer of its own
-# The buffer is fed from the nearest branch that feeds register leaves, so
-# the macro is clocked at the depth of the registers around it. Only the
-# ungated part of the macro's own clock net is searched.
+# Hang each SRAM on the register tree, one branch above its registers
+# Every SRAM input needs 50 ps of hold, so the macro is clocked one buffer
+# ahead of the registers around it, which saves hold buffers on its pins. The
+# nearest branch above a register leaves' branch drives a BUFx24 beside its
+# own driver, so that the branch does not carry the wire to the macro, and
+# the BUFx24 drives a leaf buffer at the macro's pin. Only the ungated part
+# of the macro's own clock net is searched.
 set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set halo [expr {round(3.0 * $dbu)}]
 dict for {name net_name} $::cmsrx_sram_clocks {
@@ -45,7 +48,8 @@ dict for {name net_name} $::cmsrx_sram_clocks {
   lassign [$pin getAvgXY] valid pin_x pin_y
   set best "NULL"
   set best_distance 0
-  foreach net [tree_nets [$block findNet $net_name]] {
+  set tree [tree_nets [$block findNet $net_name]]
+  foreach net $tree {
     set feeds_leaves 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
@@ -53,6 +57,16 @@ dict for {name net_name} $::cmsrx_sram_clocks {
       if {[$output getNet] ne "NULL" && [clocks_registers [$output getNet]]} { set feeds_leaves 1 }
     }
     if {!$feeds_leaves} continue
+
+    # Step up to the branch that drives this one
+    set parent "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$parent eq "NULL" || $parent ni $tree} continue
+    set net $parent
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       lassign [$iterm getAvgXY] valid x y
@@ -60,15 +74,26 @@ dict for {name net_name} $::cmsrx_sram_clocks {
       if {$best eq "NULL" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
+        set best_x $x
+        set best_y $y
       }
     }
   }
   if {$best eq "NULL"} { error "post_cts: no register branch below $net_name for $name" }
 
+  # Drive the wire to the macro from beside the branch's driver
+  set driver [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] ${name}_clock_driver]
+  set feed [odb::dbNet_create $block ${name}_clock_feed]
+  $feed setSigType CLOCK
+  [$driver findITerm A] connect $best
+  [$driver findITerm Y] connect $feed
+  $driver setLocation $best_x $best_y
+  $driver setPlacementStatus PLACED
+
   set buffer [odb::dbInst_create $block $leaf_master ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
