@@ -191,3 +191,13 @@ something.
      - not routed
      - not measured
      - r15_sram_clock.rst
+   * - 17
+     - placement of run 14; SRAM clocks fed from the branch above through a BUFx24 beside its driver (the change of 6f2faa4), FLOW_CORES=4
+     - global routing
+     - +3.3 (func, SS, global-route parasitics)
+     - 0
+     - func +10.0 (FF); shift +10.0 (FF)
+     - 0
+     - not routed
+     - cells 66,465 at global routing
+     - r15_sram_clock.rst

@@ -11,13 +11,20 @@ ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 release missed (hold buffers).** `make signoff THREADS=8` from a clean
 checkout of commit 2d6268c (run 14) gives `SIGNOFF PASS cmsrx: 29 passed; not
 applicable: lock, antenna, levels, faults, record` (frozen among them; the
-lock had nothing to compare in that clone), and `signoff run
-signoff/cmsrx.toml --release` on the same build, with the locked limits
-beside it, gives `SIGNOFF PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`. signoff/pending holds one row of the
-project's own: the hold-buffer count, which went backwards from release 1.1
-(see "What is open"). There is no tb/pending. Every figure below comes from
-run 14 unless it names another run. Run 13 built the same design and gave
-the same figures before its machine was lost.
+lock had nothing to compare in that clone). `signoff run signoff/cmsrx.toml
+--release` on the same build, with the locked limits beside it, gives
+`SIGNOFF PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`.
+signoff/pending holds one row of the project's own: the hold-buffer count,
+which went backwards from release 1.1 (see "What is open"). There is no
+tb/pending. Every figure below comes from run 14 unless it names another run.
+Run 13 built the same design and gave the same figures before its machine was
+lost.
+
+Main has moved on from release 1.2 by one flow change (commit 6f2faa4): the
+SRAMs are clocked one branch above their registers, to save hold buffers on
+their inputs. It has been judged at global routing only (run 17, 2,405 hold
+buffers, [runs/r15_sram_clock.rst](runs/r15_sram_clock.rst)) and is not
+signed off.
 
 <img src="runs/r13_units.png" width="260" alt="cmsrx, final database of run 13, cells coloured by unit">
 
@@ -151,10 +158,11 @@ Nothing fails a sign-off check. These items stand:
   1.1 that went backwards, and signoff/pending lists it. All of the increase
   is in the first hold repair after the clock tree, on registers whose leaves
   arrive late and on the SRAM inputs (50 ps of hold each), u_estimate0's
-  above all ([runs/r14_release.rst](runs/r14_release.rst)). Clocking the
-  SRAMs one buffer earlier took the count to 2,330 at global routing but made
-  core_clk later and its skew larger, so it was not taken
-  ([runs/r15_sram_clock.rst](runs/r15_sram_clock.rst)).
+  above all ([runs/r14_release.rst](runs/r14_release.rst)). Main now clocks
+  the SRAMs one branch earlier, which gave 2,405 at global routing with
+  core_clk's latest arrival 2.6 ps later (run 17,
+  [runs/r15_sram_clock.rst](runs/r15_sram_clock.rst)); it has not been built
+  to GDS or signed off.
 - DRC beyond the default draw: 13 draws (the default and 12 seeds chosen by
   scripts/drc_seeds.py) ran the deck on 260 of the die's 315 windows (82.5%)
   of run 14's GDS, with no marker in a judged rule. The 55 windows left are
