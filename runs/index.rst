@@ -201,3 +201,13 @@ something.
      - not routed
      - cells 66,465 at global routing
      - r15_sram_clock.rst
+   * - 18
+     - 6f2faa4 (release 1.2 with the SRAM clock feed of run 17), from a clean checkout (make signoff THREADS=8)
+     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS); no release bars or extra DRC draws
+     - +31.6 (func, SS)
+     - 0
+     - func +8.0 (FF); shift +8.0 (FF)
+     - 0
+     - 0
+     - cells 9,569 (signoff), die 30,160
+     - r18_sram_clock.rst

@@ -111,5 +111,5 @@ count at global routing was 2,405. core_clk's latest arrival at SS rose by
 lost 38.5 ps of insertion from global routing to the final database, which
 would put run 17 near 338 ps, within run 10's 342.1 ps.
 
-Run 17's change is in the flow (flow/post_cts.tcl), and run 18 builds it from
-a clean checkout with ``make signoff THREADS=8``.
+Run 17's change is in the flow (flow/post_cts.tcl), and run 18 built it from
+a clean checkout with ``make signoff THREADS=8`` (r18_sram_clock.rst).

@@ -21,10 +21,14 @@ Run 13 built the same design and gave the same figures before its machine was
 lost.
 
 Main has moved on from release 1.2 by one flow change (commit 6f2faa4): the
-SRAMs are clocked one branch above their registers, to save hold buffers on
-their inputs. It has been judged at global routing only (run 17, 2,405 hold
-buffers, [runs/r15_sram_clock.rst](runs/r15_sram_clock.rst)) and is not
-signed off.
+SRAMs are clocked one branch above their registers, which saves hold buffers
+on their inputs. Run 18 built it from a clean checkout with `make signoff
+THREADS=8` and gave `SIGNOFF PASS cmsrx: 30 passed; not applicable: antenna,
+levels, faults, record`, with 2,405 hold buffers, func setup +31.6 ps at SS,
+hold +8.0 ps at FF in both modes, and core_clk's latest arrival 335.9 ps and
+skew 50.3 ps at SS ([runs/r18_sram_clock.rst](runs/r18_sram_clock.rst)). The
+release bars and the DRC draws beyond the default one have not been run on
+that build, so it is not a release yet.
 
 <img src="runs/r13_units.png" width="260" alt="cmsrx, final database of run 13, cells coloured by unit">
 
@@ -137,7 +141,7 @@ typical-only timing and power views are estimates.
 | Same at FF | 120, 20, 40 ps | 51.1, 1.2, 17.7 ps | run 14, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
 | Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 14, signoff clocks |
 | SLVT share | at most 35% of instances | 10.7% of 62,460 logic cells | run 14, checks/slvt_share.tcl |
-| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) for release 1.2 | 2,622 (missed, signoff/pending) | run 14, [runs/r14_release.rst](runs/r14_release.rst) |
+| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) for release 1.2 | 2,622 (missed, signoff/pending); 2,405 in run 18 on main, not released | run 14, [runs/r14_release.rst](runs/r14_release.rst) |
 | Spare cells | about 1% of the cells | 620 cells in 62 clusters | run 14, flow/spare_cells.tcl |
 | Outline, pins, pin order, macros | as release 1.1 | 0 changes | run 14, signoff frozen |
 | Power, TT, workload | none set | 80.0 mW (estimate: it rests on the SRAMs' power views and the specification's allowance for them) | run 14, signoff |
@@ -153,16 +157,16 @@ typical-only timing and power views are estimates.
 
 Nothing fails a sign-off check. These items stand:
 
-- Hold buffers: 2,622 in run 14, against 2,506 in release 1.1 (the bar for
-  this release) and an aim of about 2,000. This is the one margin of release
-  1.1 that went backwards, and signoff/pending lists it. All of the increase
-  is in the first hold repair after the clock tree, on registers whose leaves
-  arrive late and on the SRAM inputs (50 ps of hold each), u_estimate0's
-  above all ([runs/r14_release.rst](runs/r14_release.rst)). Main now clocks
-  the SRAMs one branch earlier, which gave 2,405 at global routing with
-  core_clk's latest arrival 2.6 ps later (run 17,
-  [runs/r15_sram_clock.rst](runs/r15_sram_clock.rst)); it has not been built
-  to GDS or signed off.
+- Hold buffers: 2,622 in release 1.2 (run 14), against 2,506 in release 1.1
+  (the bar for this release) and an aim of about 2,000, and signoff/pending
+  lists it. All of the increase is in the first hold repair after the clock
+  tree, on registers whose leaves arrive late and on the SRAM inputs (50 ps
+  of hold each), u_estimate0's above all
+  ([runs/r14_release.rst](runs/r14_release.rst)). Main clocks the SRAMs one
+  branch earlier, and its run 18 has 2,405
+  ([runs/r18_sram_clock.rst](runs/r18_sram_clock.rst)); the miss stands until
+  a release is made from it, with the release bars and the DRC draws on its
+  build.
 - DRC beyond the default draw: 13 draws (the default and 12 seeds chosen by
   scripts/drc_seeds.py) ran the deck on 260 of the die's 315 windows (82.5%)
   of run 14's GDS, with no marker in a judged rule. The 55 windows left are
