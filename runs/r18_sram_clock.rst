@@ -84,7 +84,8 @@ SLVT share passed. runs/lane_clocks.rst and runs/signoff.csv stay those of
 release 1.2 (run 14); this run's figures are in the table above. The lock
 check passed, since this clone had the locked limits beside it.
 
-Not run on this build: the release bars and the DRC draws beyond the default
-one, so it is not a release. The figures that pass through the SRAMs (slack
+Not run on this build: the release bars (started, then stopped after a
+minute for lack of time) and the DRC draws beyond the default one, so it is
+not a release. The figures that pass through the SRAMs (slack
 on their paths, power and IR drop) rest on their typical-only views and are
 estimates.
