@@ -8,7 +8,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 TB_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv
 RUNS := workload throughput core_reset bus_reset lanes backpressure overflow bad_header spread full_scale slow_estimate phase_drift
 
-.PHONY: all cases check-cases check-model bench lint ci ci-checks signoff signoff-function
+.PHONY: all cases check-cases check-model bench loop-rtl loop-rtl-probe lint ci ci-checks signoff signoff-function
 
 all: bench
 
@@ -37,6 +37,20 @@ bench: build/bench/Vcmsrx_tb
 	  if grep -v '^- ' build/bench/$$run.log | tail -1 | grep -q '^BENCH PASS'; then echo "  passed"; \
 	  else echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|%Error|FAIL' build/bench/$$run.log)"; fail=$$((fail+1)); fi; \
 	done; echo "$$(( $(words $(RUNS)) - fail )) passed, $$fail failed"; test $$fail -eq 0
+
+# The frequency loop on the RTL over chosen two-path channels (runs/frequency_sweep.rst): the taps that
+# showed the release 1.1 fault, and the worst tap of every row of the model's release 1.2 table
+LOOP_RTL_CHANNELS = --channel 0.8:-11 --channel 0.8:-13 --channel 0.8:-15 --sweep-table runs/frequency_sweep.rst
+loop-rtl: build/bench/Vcmsrx_tb
+	mkdir -p build/loop_rtl
+	$(PYTHON) scripts/loop_rtl.py $(LOOP_RTL_CHANNELS) --draws 5 --jobs $(THREADS) --work build/loop_rtl \
+	  --rst build/loop_rtl/channels.rst --csv build/loop_rtl/frames.csv
+
+# The model's two worst noisy channels with 50 noise draws at each offset
+loop-rtl-probe: build/bench/Vcmsrx_tb
+	mkdir -p build/loop_rtl_probe
+	$(PYTHON) scripts/loop_rtl.py --channel 0.9:28 --channel 0.9:14 --draws 50 --jobs $(THREADS) \
+	  --work build/loop_rtl_probe --rst build/loop_rtl_probe/channels.rst --csv build/loop_rtl_probe/frames.csv
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module cmsrx $(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/models/*.sv)

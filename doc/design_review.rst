@@ -8,7 +8,9 @@ concrete cases through it and reported only faults that they could show. Rows 1
 to 9 come from that review and rows 10 to 14 from a second review of the
 revised plan. Row 15 was found after release 1.1, when the reference model was
 swept over two-path channels. Its fix was worked through the model before the
-RTL changed and has had no independent review. Each fault was fixed in the plan, and no fix relaxes a target.
+RTL changed and has had no independent review. Rows 1 to 15 were fixed in the plan, and no fix relaxes a
+target. Row 16 was found after release 1.2, when the frequency loop ran on the RTL over the worst channels of
+the model's sweep, and is open.
 The last column names the testbench run or flow check that covers the fix. The
 results are kept with the runs.
 
@@ -148,3 +150,15 @@ results are kept with the runs.
        earlier path's SFD reaches, at a gain of 1/4. The model's worst error
        over the channel set falls to 14 LSB without noise.
      - ``spread``
+   * - 16
+     - The search ranks peaks by \|I\| + \|Q\|, which reads a correlation at
+       1 to 1.41 times its magnitude by its phase. With a path of 0.9 at 28
+       chips after the strongest, at 2 MHz with noise of rms 1.5, 7 of 55
+       frames lock on the later path, so T0, the stream and the estimate are
+       28 chips later than for the strongest path. FREQ_WORD stays within
+       14 LSB and the model decodes the header.
+     - Low
+     - Open. A closer magnitude for the window maximum would rank such paths
+       by amplitude; it changes the detector and the loop's timing and has not
+       been worked through.
+     - ``make loop-rtl``, ``make loop-rtl-probe`` (failing)

@@ -327,6 +327,18 @@ again on the chip after that window. When p\ :sub:`0` lies within the first
 four chips of the search window, the window of repetition 1 begins inside it,
 and only its chips after the search window count.
 
+m reads a correlation at 1 to 1.41 times its magnitude, depending on its phase,
+so the first peak is the path of the largest m, which is not always the
+strongest path. Of two paths whose correlations lie at different phases, the
+weaker one can have the larger m if it is more than 0.71 of the stronger. The
+search then locks on that path, and the estimate shows the strongest path
+d taps before or after tap 32. With a path of 0.9 at 28 chips after the
+strongest and noise of rms 1.5, 7 of 55 frames at 2 MHz and none of 55 at
+-1 MHz locked on the later path on the RTL and in the reference model alike,
+each with FREQ_WORD within 14 LSB of the offset and, in the model, a correct
+header (run records, Frequency loop over two-path channels). This is an open
+weakness of the search.
+
 Note that the first half of a128 is -a64, the header's spreading sequence, so a
 search that starts inside a header (after an overflow, for example) sees
 correlations of half the SYNC peak there. Set SYNC_THRESH above half of the
@@ -485,8 +497,8 @@ Channel estimator
 
 The estimate has 128 complex taps. Tap t is the path that delays a transmitted
 CES chip u so that it arrives as stream chip u + t. Stream chip s is the
-derotated chip with the index T0 + 1 - 32 + s, which puts the strongest path
-on tap 32. The chip port, the RAKE and the finger selection use the same origin.
+derotated chip with the index T0 + 1 - 32 + s, which puts the path of the
+first peak, normally the strongest, on tap 32. The chip port, the RAKE and the finger selection use the same origin.
 
 For window w = 0 to 7 and tap t = 0 to 127, the estimator takes the correlator
 output at the chip index n = T0 + 128 + 256w - 32 + t, for I and Q separately,
