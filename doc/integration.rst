@@ -82,32 +82,32 @@ allows 30 ps of setup and 10 ps of hold uncertainty on every clock.
      - North
      - 941.1 ps
      - Baseband PLL
-     - 282.3 ps
-     - 199.8 ps
+     - 282.6 ps
+     - 199.6 ps
    * - lclk_i
      - West
      - 1157.4 ps
      - ADC, forwarded with lane I
-     - 74.8 ps
-     - 48.1 ps
+     - 74.9 ps
+     - 48.2 ps
    * - lclk_q
      - West
      - 1157.4 ps
      - ADC, forwarded with lane Q
-     - 76.9 ps
-     - 49.5 ps
+     - 74.9 ps
+     - 48.5 ps
    * - hclk
      - North
      - 4 ns
      - Bus fabric
-     - 148.1 ps
-     - 97.4 ps
+     - 149.3 ps
+     - 98.0 ps
    * - scan_clk
      - South
      - 10 ns
      - Tester, ``shift`` only
-     - 531.7 ps
-     - 333.0 ps
+     - 494.8 ps
+     - 315.7 ps
 
 The insertion delay is the mean arrival of the clock at the block's registers,
 counted from the clock pin. Every port budget of core_clk, hclk and scan_clk
@@ -116,7 +116,9 @@ core_clk to the block's pin earlier than to the demodulator registers that
 exchange data with it, by the block's insertion delay, and hclk likewise
 against the bus fabric. The views ``cmsrx_SS_clocks.txt`` and
 ``cmsrx_FF_clocks.txt`` give each functional clock's mean arrival and the
-earliest and latest register, with the block's derates.
+earliest and latest register, with the block's derates. The insertions in the
+table are those of run 19: the functional clocks from those files, scan_clk
+measured the same way with the ``shift`` constraints.
 
 
 Port timing
@@ -228,9 +230,9 @@ its hold time and hold uncertainty (*Nidd-CMSRX specification*, Derivations).
 
 The per-lane report, `runs/lane_clocks.rst <../runs/lane_clocks.rst>`_, gives
 each bit's clock insertion, data delay and mismatch at the capture flop, at SS
-and at FF, from the final database of run 14. There each lane clock reaches its
-capture flops in at most 83.9 ps at SS and 51.1 ps at FF, with at most 1.2 ps
-of spread, and the worst bit is 18.2 ps (SS) and 17.7 ps (FF) ahead of its
+and at FF, from the final database of run 19. There each lane clock reaches its
+capture flops in at most 83.8 ps at SS and 51.1 ps at FF, with at most 1.2 ps
+of spread, and the worst bit is 18.2 ps (SS) and 17.6 ps (FF) ahead of its
 clock, against the 40 ps above.
 
 Demodulator and bus ports
@@ -320,13 +322,13 @@ typical-only models.
      - VDD
      - VSS
    * - Drop inside the block, from its M9 pins
-     - 1.69% (11.8 mV)
-     - 1.42% (9.9 mV)
+     - 1.67% (11.7 mV)
+     - 1.38% (9.7 mV)
    * - Left for your grid, of the 3%
-     - 1.31%
-     - 1.58%
+     - 1.33%
+     - 1.62%
 
-The sign-off measured the drop in run 14 at its power corner, TT at 0.7 V, fed
+The sign-off measured the drop in run 19 at its power corner, TT at 0.7 V, fed
 from the seven M9 straps of each net.
 
 
@@ -358,12 +360,14 @@ The block holds 16 scan chains with 11,584 stages in all. Chain i runs from
 scan_in[i] to scan_out[i], and no chain crosses a clock domain. Every stage is
 a scan flop whose chain output is its inverted output, so a chain of odd
 length delivers its input inverted at scan_out. The lengths below are those of
-the scan report of run 14, which also lists the stages of each chain in order.
+the scan report of run 19 (the same as run 14's), which also lists the stages
+of each chain in order.
 Release 1.2 has 101 more stages than release 1.1, and its lane and hclk
 chains sit on other ports (release 1.1: lclk_q on chain 0, lclk_i on chain 1,
-hclk on chain 6), so scan patterns of release 1.1 do not apply.
+hclk on chain 6), so scan patterns of release 1.1 do not apply. Release 1.2.1
+has the chains of release 1.2, stage for stage, so its scan patterns apply.
 
-.. list-table:: Scan chains (run 14)
+.. list-table:: Scan chains (run 19)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -404,7 +408,7 @@ The block carries spare cells, so that a later functional fix can be made in
 metal alone. They are placed in clusters of ten cells on a grid of 8 columns
 and 12 rows over the core. A grid point whose cluster would touch a macro, its
 2 um halo or the strip beside the lane pins is left empty, which leaves 62
-clusters and 620 cells (runs 11, 13 and 14). Every cluster lies in one row, and its cells
+clusters and 620 cells (runs 11, 13, 14 and 19). Every cluster lies in one row, and its cells
 abut in the order of the table below.
 
 .. list-table:: Cells of a cluster
@@ -509,7 +513,7 @@ hold arcs already hold the block's 5% derates, so give them no check derate.
 
 ``make check-views`` times every port of the flat netlist with its SPEF, and
 of a wrapper on the LEF and the Liberty views used as above, and holds each
-worst port path of the two to 0.5 ps. In run 14 all 483 compared paths of the
+worst port path of the two to 0.5 ps. In run 19 all 483 compared paths of the
 276 ports agreed at SS and at FF. The 16 scan_out paths of ``func``, which are
 bounded without clock latency, are present in the views but not compared.
 

@@ -211,3 +211,13 @@ something.
      - 0
      - cells 9,569 (signoff), die 30,160
      - r18_sram_clock.rst
+   * - 19
+     - 7f0f7f2 (release 1.2.1: release 1.2 with the SRAM clock feed), from a clean checkout (make signoff THREADS=8)
+     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS), the release bars and 14 more DRC draws (270 of 315 windows)
+     - +31.6 (func, SS)
+     - 0
+     - func +8.0 (FF); shift +8.0 (FF)
+     - 0
+     - 0
+     - cells 9,569 (signoff), die 30,160
+     - r19_release.rst

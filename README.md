@@ -7,47 +7,96 @@ decodes the RS(33,17) header and hands the corrected chip stream, the estimate
 and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
-**Status: signed off, release 1.2 (commit 2d6268c), with one bar of the
-release missed (hold buffers).** `make signoff THREADS=8` from a clean
-checkout of commit 2d6268c (run 14) gives `SIGNOFF PASS cmsrx: 29 passed; not
-applicable: lock, antenna, levels, faults, record` (frozen among them; the
-lock had nothing to compare in that clone). `signoff run signoff/cmsrx.toml
---release` on the same build, with the locked limits beside it, gives
-`SIGNOFF PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`.
-signoff/pending holds one row of the project's own: the hold-buffer count,
-which went backwards from release 1.1 (see "What is open"). There is no
-tb/pending. Every figure below comes from run 14 unless it names another run.
-Run 13 built the same design and gave the same figures before its machine was
-lost.
+**Status: signed off, release 1.2.1 (commit 7f0f7f2).** `make signoff
+THREADS=8` from a clean checkout of commit 7f0f7f2 with the locked limits
+beside it (run 19, 1 h 44 min) gives `SIGNOFF PASS cmsrx: 30 passed; not
+applicable: antenna, levels, faults, record`, and `signoff run
+signoff/cmsrx.toml --release` on the same build gives `SIGNOFF PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`.
+signoff/pending is empty and there is no tb/pending. Every figure below comes
+from run 19 unless it names another run
+([runs/r19_release.rst](runs/r19_release.rst)). One functional weakness found
+after the release stands open: on rare noisy frames with two paths of nearly
+equal amplitude the search locks on the weaker path (see "What is open").
 
-Main has moved on from release 1.2 by one flow change (commit 6f2faa4): the
-SRAMs are clocked one branch above their registers, which saves hold buffers
-on their inputs. Run 18 built it from a clean checkout with `make signoff
-THREADS=8` and gave `SIGNOFF PASS cmsrx: 30 passed; not applicable: antenna,
-levels, faults, record`, with 2,405 hold buffers, func setup +31.6 ps at SS,
-hold +8.0 ps at FF in both modes, and core_clk's latest arrival 335.9 ps and
-skew 50.3 ps at SS ([runs/r18_sram_clock.rst](runs/r18_sram_clock.rst)). The
-release bars and the DRC draws beyond the default one have not been run on
-that build, so it is not a release yet.
+<img src="runs/r19_units.png" width="260" alt="cmsrx, final database of run 19, cells coloured by unit">
 
-<img src="runs/r13_units.png" width="260" alt="cmsrx, final database of run 13, cells coloured by unit">
+The picture shows run 19's routed cells coloured by unit beside the SRAM
+macros, the lane fences and the pins (flow/picture.py --units).
 
-The picture shows run 13's routed cells coloured by unit beside the SRAM
-macros, the lane fences and the pins (flow/picture.py --units). Run 14's
-final database has the same cells, wires and figures.
+## Release 1.2.1
 
-## Release 1.2
-
-Release 1.2 of cmsrx is commit 2d6268c. Its design, bench, constraints,
-flow and sign-off configuration equal those of commit 6e09180. It was built
-from a clean checkout and signed off in run 14, and that run's record landed
-after it (runs/signoff.csv and runs/lane_clocks.rst as the run wrote them,
-[runs/r14_release.rst](runs/r14_release.rst), and run 13's figures in
-[runs/r13_release.rst](runs/r13_release.rst)). The release bars passed on
-run 14's build:
+Release 1.2.1 of cmsrx is commit 7f0f7f2. It differs from release 1.2
+(commit 2d6268c) by one flow change, the SRAM clock feed of commit 6f2faa4,
+and by its empty pending list. It was built from a clean checkout and signed
+off in run 19, and that run's record landed after it (runs/signoff.csv and
+runs/lane_clocks.rst as the run wrote them,
+[runs/r19_release.rst](runs/r19_release.rst) and
+[runs/r19_paths.rst](runs/r19_paths.rst)). The commits on main after it
+change no design, flow, constraint or sign-off file: they add the records, the
+documents, and the loop runs on the RTL with their two Makefile targets
+(`make loop-rtl`, `make loop-rtl-probe`). The release bars
+passed on run 19's build:
 
     signoff run signoff/cmsrx.toml --release -j 8 --out build/signoff/release
     SIGNOFF PASS cmsrx: 31 passed; not applicable: antenna, levels, faults
+
+What changed from release 1.2 for the chip team:
+
+- Clock tree. Each of the ten SRAMs is clocked one branch above the branch
+  that feeds the registers nearest it, so its pins get their 50 ps of hold
+  with fewer buffers. Each macro gained a cell `MACRO_clock_driver`
+  (BUFx24_ASAP7_75t_SL) beside that branch's driver, which drives the net
+  `MACRO_clock_feed` to the macro's existing leaf buffer `MACRO_clock_buffer`
+  (BUFx12f_ASAP7_75t_SL), for MACRO = `u_cbuf.g_bank[0].u_bank.u_macro` to
+  `u_cbuf.g_bank[7].u_bank.u_macro`, `u_chest.u_estimate0.u_macro` and
+  `u_chest.u_estimate1.u_macro`. Hold buffers fell from 2,622 to 2,405 and
+  logic cells from 62,460 to 62,252, ten drivers included.
+- Timing views: the tree, the repairs after it and the routing are new, so
+  take every view again from this release (`make views`): GDS, netlists,
+  SPEF, Liberty and the mode SDCs. The LEF abstract is unchanged
+  (views/cmsrx.lef, held equal to the built one by the sign-off). core_clk's
+  mean insertion is 282.6 ps at SS and 199.6 ps at FF
+  ([doc/integration.rst](doc/integration.rst), Clocks).
+- Unchanged: function and RTL, registers, ports, pins, pin order, outline,
+  macro places, constraints (constraints/func.sdc, constraints/shift.sdc),
+  port budgets, the scan chains stage for stage (scan patterns of release 1.2
+  apply) and the 620 spare cells.
+
+What the chip team takes:
+
+- the views that `make views` writes from the final database (GDS, LEF
+  abstract, Liberty at SS and FF with minimum views, netlists with and without
+  supplies, SPEF at SS and FF, the SDC of each mode), and the committed
+  abstract views/cmsrx.lef, which the sign-off holds equal to the built one;
+- constraints/func.sdc and constraints/shift.sdc, the signed-off constraints;
+- the pin-order file flow/pin_order.txt;
+- the integration notes [doc/integration.rst](doc/integration.rst) and the
+  per-lane report [runs/lane_clocks.rst](runs/lane_clocks.rst).
+
+Not applicable in the release run: antenna (the kit has no antenna rules),
+levels (no hardened block inside), faults (no planted fault is listed). The
+items that stand are listed under "What is open"; none of them fails a
+sign-off check.
+
+## Release history
+
+| Release | Commit | Run | Sign-off | Change |
+|---|---|---|---|---|
+| 1.0 | fa85009 | 7 | SIGNOFF PASS, release bars passed | first release |
+| 1.1 | 097b9fb | 10 | SIGNOFF PASS, release bars passed | ECO stage on the routed database |
+| 1.2 | 2d6268c | 14 | SIGNOFF PASS, release bars passed; one listed miss: 2,622 hold buffers against release 1.1's 2,506 | frequency loop from the first half of the window (RTL), spare cells |
+| 1.2.1 | 7f0f7f2 | 19 | SIGNOFF PASS, release bars passed, pending list empty | SRAM clock feed (flow only) |
+
+## Release 1.2
+
+Release 1.2 is commit 2d6268c, whose design, bench, constraints, flow and
+sign-off configuration equal those of commit 6e09180. It was built from a
+clean checkout and signed off in run 14 (SIGNOFF PASS, 29 passed; release
+bars SIGNOFF PASS, 31 passed;
+[runs/r14_release.rst](runs/r14_release.rst), run 13's figures in
+[runs/r13_release.rst](runs/r13_release.rst)). It missed one bar of its own
+job, which stood in signoff/pending: 2,622 hold buffers against release
+1.1's 2,506. Release 1.2.1 mends it.
 
 What changed from release 1.1 (commit 097b9fb, run 10) for the chip team:
 
@@ -80,22 +129,6 @@ What changed from release 1.1 (commit 097b9fb, run 10) for the chip team:
   chain 1, hclk on chain 7), so scan patterns of release 1.1 do not apply
   ([doc/integration.rst](doc/integration.rst), Test).
 
-What the chip team takes:
-
-- the views that `make views` writes from the final database (GDS, LEF
-  abstract, Liberty at SS and FF with minimum views, netlists with and without
-  supplies, SPEF at SS and FF, the SDC of each mode), and the committed
-  abstract views/cmsrx.lef, which the sign-off holds equal to the built one;
-- constraints/func.sdc and constraints/shift.sdc, the signed-off constraints;
-- the pin-order file flow/pin_order.txt;
-- the integration notes [doc/integration.rst](doc/integration.rst) and the
-  per-lane report [runs/lane_clocks.rst](runs/lane_clocks.rst).
-
-Not applicable in the release run: antenna (the kit has no antenna rules),
-levels (no hardened block inside), faults (no planted fault is listed). The
-items that stand are listed under "What is open"; none of them fails a
-sign-off check.
-
 ## Release 1.1
 
 Release 1.1 is commit 097b9fb: the RTL of fb87f43 with the constraints, flow,
@@ -108,7 +141,7 @@ on the routed database (flow/eco.tcl, [runs/r09_eco.rst](runs/r09_eco.rst)).
 ## RTL freeze
 
 The RTL was frozen at commit fb87f43 for releases 1.0 and 1.1. Release 1.2
-changes it once, in commit 9721ced, for a failing bench run: the spread run's
+(and 1.2.1, which leaves the RTL alone) changes it once, in commit 9721ced, for a failing bench run: the spread run's
 two-path frames (commit b34ef1f) ended 96 and 40 LSB off on the frozen RTL.
 The change touches the correlator (it hands on the first half of its window),
 the detector (which feeds that half to the CORDIC) and the loop filter (gain).
@@ -131,54 +164,60 @@ typical-only timing and power views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +32.0 ps (SS), hold +32.2 / +16.7 / +8.0 ps (SS / TT / FF), extracted (estimate) | run 14, signoff |
-| Scan shift mode, 10 ns | setup and hold met | setup +290.5 ps (SS), hold +32.2 / +16.7 / +8.0 ps (SS / TT / FF) | run 14, signoff |
-| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput, run 14 |
-| Frequency accuracy | 32 LSB of fw (the RAKE tracker's slew), bench 24 LSB | model over the channel set: 14 LSB without noise, 21 LSB at noise rms 1.5; bench: 16 LSB at most | runs/frequency_sweep.rst, bench |
-| Cells | about 50,000, fingers 4 to 12 | 58,992 synthesized at four fingers; 62,460 logic cells routed, 620 of them spares | run 14 |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 335.7 / 244.0 ps, 45.8 / 41.9 ps | run 14, checks/clock_tree.tcl |
-| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 83.9, 1.0, 18.2 ps | run 14, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Same at FF | 120, 20, 40 ps | 51.1, 1.2, 17.7 ps | run 14, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 14, signoff clocks |
-| SLVT share | at most 35% of instances | 10.7% of 62,460 logic cells | run 14, checks/slvt_share.tcl |
-| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) for release 1.2 | 2,622 (missed, signoff/pending); 2,405 in run 18 on main, not released | run 14, [runs/r14_release.rst](runs/r14_release.rst) |
-| Spare cells | about 1% of the cells | 620 cells in 62 clusters | run 14, flow/spare_cells.tcl |
-| Outline, pins, pin order, macros | as release 1.1 | 0 changes | run 14, signoff frozen |
-| Power, TT, workload | none set | 80.0 mW (estimate: it rests on the SRAMs' power views and the specification's allowance for them) | run 14, signoff |
-| Static IR drop per rail | 3% | 1.69% VDD, 1.42% VSS, at TT (estimate) | run 14, signoff |
-| Utilization at start | 53% | 54.05% with taps and spares | run 14, checks/utilization.tcl |
+| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +31.6 ps (SS), hold +30.7 / +16.8 / +8.0 ps (SS / TT / FF), extracted (estimate) | run 19, signoff |
+| Scan shift mode, 10 ns | setup and hold met | setup +290.7 ps (SS), hold +30.7 / +16.8 / +8.0 ps (SS / TT / FF) | run 19, signoff |
+| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput, run 19 |
+| Frequency accuracy | 32 LSB of fw (the RAKE tracker's slew), bench 24 LSB | model over the channel set: 14 LSB without noise, 21 LSB at noise rms 1.5; RTL over its worst channels: 21 LSB, within 6 LSB of the model (624 frames); bench runs: 16 LSB at most | runs/frequency_sweep.rst (model; `make loop-rtl`, `make loop-rtl-probe` on the RTL of release 1.2.1), bench |
+| Cells | about 50,000, fingers 4 to 12 | 58,992 synthesized at four fingers; 62,252 logic cells routed, 620 of them spares | run 19 |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 335.9 / 243.9 ps, 50.3 / 46.2 ps | run 19, checks/clock_tree.tcl |
+| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 83.8, 1.0, 18.2 ps | run 19, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Same at FF | 120, 20, 40 ps | 51.1, 1.2, 17.6 ps | run 19, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 19, signoff clocks |
+| SLVT share | at most 35% of instances | 10.7% of 62,252 logic cells | run 19, checks/slvt_share.tcl |
+| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) for releases 1.2 and 1.2.1 | 2,405 (release 1.2: 2,622, run 14) | run 19, flow log |
+| Spare cells | about 1% of the cells | 620 cells in 62 clusters | run 19, flow/spare_cells.tcl |
+| Outline, pins, pin order, macros | as release 1.1 | 0 changes | run 19, signoff frozen |
+| Power, TT, workload | none set | 80.1 mW (estimate: it rests on the SRAMs' power views and the specification's allowance for them) | run 19, signoff |
+| Static IR drop per rail | 3% | 1.67% VDD, 1.38% VSS, at TT (estimate) | run 19, signoff |
+| Utilization at start | 53% | 54.05% with taps and spares | run 19, checks/utilization.tcl |
 | Die area (goal) | at most 30,160 um2 | 30,159.9 um2 | outline, signoff goals |
-| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 14, signoff routing |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck); DRC on 260 of the 315 windows (82.5%) in 13 draws, no marker judged | run 14, signoff |
-| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | run 14, signoff mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock not compared in that clone), then with `--release` SIGNOFF PASS, 31 passed (lock and record among them) | run 14, signoff |
+| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 19, signoff routing |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck); DRC on 270 of the 315 windows (85.7%) in 15 draws, no marker judged | run 19, signoff |
+| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | run 19, signoff mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock among them), then with `--release` SIGNOFF PASS, 31 passed (record among them) | run 19, signoff |
 
 ## What is open
 
 Nothing fails a sign-off check. These items stand:
 
-- Hold buffers: 2,622 in release 1.2 (run 14), against 2,506 in release 1.1
-  (the bar for this release) and an aim of about 2,000, and signoff/pending
-  lists it. All of the increase is in the first hold repair after the clock
-  tree, on registers whose leaves arrive late and on the SRAM inputs (50 ps
-  of hold each), u_estimate0's above all
-  ([runs/r14_release.rst](runs/r14_release.rst)). Main clocks the SRAMs one
-  branch earlier, and its run 18 has 2,405
-  ([runs/r18_sram_clock.rst](runs/r18_sram_clock.rst)); the miss stands until
-  a release is made from it, with the release bars and the DRC draws on its
-  build.
-- DRC beyond the default draw: 13 draws (the default and 12 seeds chosen by
-  scripts/drc_seeds.py) ran the deck on 260 of the die's 315 windows (82.5%)
-  of run 14's GDS, with no marker in a judged rule. The 55 windows left are
-  mostly over the eight buffer SRAMs, which the draw seldom takes
-  ([runs/r14_release.rst](runs/r14_release.rst)).
-- Functional margins of the new loop (tb/plan.rst, Known weaknesses): the
-  model's worst error over the channel set is 21 LSB with noise, close to the
-  bench's 24 LSB; only the committed cases have been run on the RTL; the
-  early-path frame of full_scale ends 16 LSB off at a threshold of 95% of its
-  first peak; mutant 95 is caught through the clock phases of one run.
-- Margins: core_clk's latest arrival leaves 14.3 ps of its 350 ps at SS
-  (335.7 ps); hold at FF is 8.0 ps in both modes, exactly the ECO stage's
+- The search can lock on a weaker path. It ranks correlation peaks by
+  \|I\| + \|Q\|, which reads a correlation at 1 to 1.41 times its magnitude
+  by its phase, so with a second path of 0.9 at 28 chips after the strongest,
+  at 2 MHz with noise of rms 1.5, 7 of 55 frames locked on the later path, in
+  the model and on the RTL alike. FREQ_WORD stayed within 14 LSB and the model
+  decoded each header, but T0, the stream and the estimate are then 28 chips
+  later than the case expects, and `make loop-rtl` and `make loop-rtl-probe`
+  fail on those frames. The fix (a closer magnitude for the window maximum)
+  would change the detector and the loop's timing and has not been worked
+  through (runs/frequency_sweep.rst, Release 1.2 loop on the RTL;
+  doc/design_review.rst, row 16).
+- Functional margins of the loop (tb/plan.rst, Known weaknesses): on the RTL
+  the worst FREQ_WORD error over the model's worst channels is 21 LSB, 3 LSB
+  inside the bench's 24, from five noise draws on most channels and 50 on the
+  two worst; the RTL's distance from the model grows with the offset (6 LSB
+  of the 8 allowed at 2 MHz); the early-path frame of full_scale ends 16 LSB
+  off at a threshold of 95% of its first peak; mutant 95 is caught through
+  the clock phases of one run. The loop runs on the RTL are make targets,
+  not part of CI or the sign-off.
+- Hold buffers: 2,405 meet release 1.1's 2,506 but not the aim of about
+  2,000 ([runs/r19_release.rst](runs/r19_release.rst)).
+- DRC beyond the default draw: 15 draws (the default and 14 seeds chosen by
+  scripts/drc_seeds.py) ran the deck on 270 of the die's 315 windows (85.7%)
+  of run 19's GDS, with no marker in a judged rule. The 45 windows left, 38 of
+  them over the eight buffer SRAMs, which the draw seldom takes, were not
+  checked ([runs/r19_release.rst](runs/r19_release.rst)).
+- Margins: core_clk's latest arrival leaves 14.1 ps of its 350 ps at SS
+  (335.9 ps); hold at FF is 8.0 ps in both modes, exactly the ECO stage's
   target.
 - The ECO stage only swaps flavours, which need no placement or routing. An
   ECO that adds or resizes cells (hold buffers, larger flops) would need
@@ -212,7 +251,7 @@ Nothing fails a sign-off check. These items stand:
 | doc/ | Specification, interface, integration notes and review table (reStructuredText) |
 | signoff/ | Sign-off configuration, locked limits, the pending list and the frozen start of release 1.1 (release_1_1_start.def, generated by flow/release_start.tcl) |
 | runs/ | Table of runs, a record of each run that decided something, signoff.csv, the per-lane report (lane_clocks.rst) and path excerpts |
-| scripts/ | Table generator, path excerpts, the setup what-if on a routed database, the choice of DRC draws and the count of the windows they covered, and the CI checks |
+| scripts/ | Table generator, path excerpts, the setup what-if on a routed database, the choice of DRC draws and the count of the windows they covered, the frequency loop on the RTL over chosen channels (loop_rtl.py), and the CI checks |
 
 ## Tools
 
@@ -227,10 +266,11 @@ fakeram7_128x64.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs: the model self-test, the cases against their generator, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan targets, and signoff's lock, design, bench, coverage and mutant checks. It ends with a line `N passed, M failed`. |
-| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (2 h 0 min in run 14; 3 h 4 min in run 13, on a shared machine) |
+| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (1 h 44 min in run 19; 3 h 4 min in run 13, on a shared machine) |
 | `make views`, `make check-views`, `make check-views-self-test` | The hand-off views from the final database into build/views, their readback against the flat netlist, and the readback shown failing on damaged views |
 | `make bench` | The twelve bench runs in Verilator, locally |
 | `make check-model`, `make check-cases` | Model self-test; regenerate the cases and compare |
+| `make loop-rtl`, `make loop-rtl-probe` | The frequency loop on the RTL: frames for chosen two-path channels made by the cases' generator, run through the model and the Verilator bench, FREQ_WORD of each tabulated beside the model's (runs/frequency_sweep.rst, runs/loop_rtl.csv); both fail on the open item above |
 | `python3 model/frequency_sweep.py` | The frequency loop's worst error over the two-path channel set (runs/frequency_sweep.rst), under a minute on 8 processes |
 | `make flow-place`, `flow-dp`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | The flow stage by stage, each from the previous saved database, in build/flow; `flow-final` includes the ECO stage |
 | `make flow-eco` | The ECO stage alone (flavour swaps against extracted parasitics, flow/eco.tcl), on 5_route.odb as it stands; `flow-final` runs it on the routed and named database |
