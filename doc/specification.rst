@@ -787,7 +787,8 @@ Clock gating
 ------------
 
 Each gate is an ICG cell behind the ``clock_gate`` wrapper, with its test enable
-on scan_en.
+on scan_en. The SRAM macros' power model charges every clock edge, with ce_in
+high or low, so each macro's clock is also gated by its own ce_in.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -820,6 +821,9 @@ on scan_en.
    * - Configuration registers
      - hclk
      - On a write
+   * - Chip buffer banks and estimate memories, one gate per macro
+     - core_clk
+     - On a read or write of the macro (its ce_in)
 
 Clock muxes and test modes
 --------------------------

@@ -33,17 +33,18 @@ proc clocks_registers {net} {
   return 0
 }
 
-# Hang each SRAM on the register tree, one branch above its registers
-# Every SRAM input needs 50 ps of hold, so the macro is clocked one buffer
+# Hang each SRAM's clock gate on the register tree, one branch above its registers
+# Every SRAM input needs 50 ps of hold, so the macro is clocked one stage
 # ahead of the registers around it, which saves hold buffers on its pins. The
 # nearest branch above a register leaves' branch drives a BUFx24 beside its
 # own driver, so that the branch does not carry the wire to the macro, and
-# the BUFx24 drives a leaf buffer at the macro's pin. Only the ungated part
-# of the macro's own clock net is searched.
-set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+# the BUFx24 drives the macro's clock gate at its pin. Only the ungated part
+# of the gate's own clock net is searched.
 set halo [expr {round(3.0 * $dbu)}]
-dict for {name net_name} $::cmsrx_sram_clocks {
+dict for {name clock} $::cmsrx_sram_clocks {
+  lassign $clock gate_name net_name
   set macro [$block findInst $name]
+  set gate [$block findInst $gate_name]
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] valid pin_x pin_y
   set best "NULL"
@@ -89,25 +90,20 @@ dict for {name net_name} $::cmsrx_sram_clocks {
   [$driver findITerm Y] connect $feed
   $driver setLocation $best_x $best_y
   $driver setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $feed
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
 
-  set buffer [odb::dbInst_create $block $leaf_master ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-
-  # Place the buffer just outside the macro's pin edge
+  # Place the gate just outside the macro's pin edge
   set box [$macro getBBox]
   if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$box xMax] + $halo}]
   }
-  set y [expr {min($pin_y, [$box yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "post_cts: $name clocked through [$buffer getName] from [$best getName],\
+  set y [expr {min($pin_y, [$box yMax] - [[$gate getMaster] getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "post_cts: $name clocked through [$gate getName] from [$best getName],\
     [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
 }
 

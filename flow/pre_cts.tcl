@@ -76,18 +76,26 @@ puts "pre_cts: $gates clock gates upsized to [$gate_master getName]"
 source $::env(CMSRX_FLOW)/scan_enable_tree.tcl
 source $::env(CMSRX_FLOW)/port_buffers.tcl
 
-# Take the SRAM clock pins off core_clk
+# Take the SRAM clock gates off core_clk
 # They go back on the register tree after it is built, because the tree
 # builder would otherwise give the macros a tree of their own, clocked well
-# apart from the registers that talk to them.
+# apart from the registers that talk to them. Each macro keeps its own gate,
+# which moves to the macro's pin in post_cts.tcl.
 set ::cmsrx_sram_clocks {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set pin [$inst findITerm clk]
-  dict set ::cmsrx_sram_clocks [$inst getName] [[$pin getNet] getName]
+  set driver "NULL"
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
+    error "pre_cts: [$inst getName] is not clocked by a clock gate"
+  }
+  set pin [$driver findITerm CLK]
+  dict set ::cmsrx_sram_clocks [$inst getName] [list [$driver getName] [[$pin getNet] getName]]
   $pin disconnect
 }
-puts "pre_cts: [dict size $::cmsrx_sram_clocks] SRAM clock pins taken off their nets"
+puts "pre_cts: [dict size $::cmsrx_sram_clocks] SRAM clock gates taken off their nets"
 
 # Take every sink off the lane clocks
 # post_cts.tcl builds each lane's tree by hand, one root buffer after the mux

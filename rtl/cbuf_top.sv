@@ -208,6 +208,7 @@ module cbuf_top (
 
     sram_256x64 u_bank (
       .clk          (clk),
+      .scan_en      (scan_en),
       .enable       (write_here | rake_here | chip_here),
       .write_enable (write_here),
       .address      (address),

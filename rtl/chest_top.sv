@@ -110,6 +110,7 @@ module chest_top #(
 
   sram_128x64 u_estimate0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (estimate0_enable),
     .write_enable (estimate0_write),
     .address      (estimate0_address),
@@ -119,6 +120,7 @@ module chest_top #(
 
   sram_128x64 u_estimate1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (estimate1_enable),
     .write_enable (estimate1_write),
     .address      (estimate1_address),
