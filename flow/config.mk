@@ -78,12 +78,15 @@ export CMSRX_SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
 # The tree is estimated on M5, where its trunks route, and built from large
 # SLVT buffers with no non-default rule, because repair after a tree with
 # rules can stop on ODB-0445. Leaf clusters of up to 30 sinks within 60 um
-# take a level out of the largest gated trees.
+# take a level out of the largest gated trees. Their leaf buffers are
+# BUFx12f, which drive a cluster's 30 fF within the slew limit at half the
+# internal power of a BUFx24 and load the level above less.
 export LAYER_PARASITICS_FILE = $(CMSRX_FLOW)/parasitics.tcl
 export PRE_CTS_TCL = $(CMSRX_FLOW)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -root_buf BUFx24_ASAP7_75t_SL
+  -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -root_buf BUFx24_ASAP7_75t_SL \
+  -sink_clustering_buffer BUFx12f_ASAP7_75t_SL
 # Repair after the tree runs in the hook, after the constraints are read
 # again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
