@@ -79,8 +79,8 @@ export CMSRX_SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
 # SLVT buffers with no non-default rule, because repair after a tree with
 # rules can stop on ODB-0445. Leaf clusters of up to 30 sinks within 60 um
 # take a level out of the largest gated trees. Their leaf buffers are
-# BUFx12f, which drive a cluster's 30 fF within the slew limit at half the
-# internal power of a BUFx24 and load the level above less.
+# BUFx12f, which has a BUFx24's input capacitance and half its output
+# stage, so it drives a cluster's 30 fF sooner and at lower internal power.
 export LAYER_PARASITICS_FILE = $(CMSRX_FLOW)/parasitics.tcl
 export PRE_CTS_TCL = $(CMSRX_FLOW)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
