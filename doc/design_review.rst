@@ -10,7 +10,8 @@ revised plan. Row 15 was found after release 1.1, when the reference model was
 swept over two-path channels. Its fix was worked through the model before the
 RTL changed and has had no independent review. Rows 1 to 15 were fixed in the plan, and no fix relaxes a
 target. Row 16 was found after release 1.2, when the frequency loop ran on the RTL over the worst channels of
-the model's sweep, and is open.
+the model's sweep, and is open. Rows 17 to 22 come from the power breakdown of release 1.2.1 (run 19) and
+the work on release 1.3. Their power figures are estimates.
 The last column names the testbench run or flow check that covers the fix. The
 results are kept with the runs.
 
@@ -162,3 +163,59 @@ results are kept with the runs.
        by amplitude; it changes the detector and the loop's timing and has not
        been worked through.
      - ``make loop-rtl``, ``make loop-rtl-probe`` (failing)
+   * - 17
+     - The SRAM macros' clock pins draw 1.345 pJ an edge whatever ce_in does,
+       and every macro was clocked in every cycle: 28.58 mW of the 52.11 mW
+       beside the SRAM allowance in run 19, while ce_in is high in 11.5% of a
+       chip buffer bank's cycles and 3.3% of an estimate memory's.
+     - Medium
+     - Fixed in release 1.3. Each SRAM wrapper has a clock gate on the
+       macro's ce_in, placed at the macro's pin in place of its leaf buffer.
+       The clock pins draw 2.82 mW in run 22.
+     - signoff power, bench and gatesim (run 22); ``make loop-rtl``
+   * - 18
+     - core_clk's 466 leaf buffers were all BUFx24 for clusters of up to 30
+       sinks and about 30 fF, and drew 5.46 mW in run 19.
+     - Low
+     - Fixed in release 1.3. The leaves are BUFx12f (the tree builder's sink
+       clustering buffer), which also shortened the latest arrival by 24 ps
+       after the tree. They draw 3.78 mW in run 22.
+     - signoff power (run 22), checks/clock_tree.tcl
+   * - 19
+     - 3,268 core_clk flops on no gated branch draw 4.95 mW, 1.5 uW each
+       against 0.54 uW behind a gate. The RS decoder's 1.0 mW is the largest
+       group.
+     - Low
+     - Open. Gates on the idle groups would change the clocking of several
+       units for at most about 3 mW, and release 1.3 met its target without
+       them.
+     - runs/r19_power.rst
+   * - 20
+     - The RAKE's finger and correlator gates pass the clock in 54% to 67% of
+       the workload's cycles, so its gated flops draw 2.6 mW.
+     - Low
+     - No change. The gates follow the despreading, which runs through the
+       header, two thirds of the workload.
+     - runs/r19_power.rst
+   * - 21
+     - The branch of core_clk that feeds the clock gates and the branch that
+       feeds the free registers are balanced differently at SS and FF. A
+       delay-line flop behind the correlator's middle_clk gate is clocked
+       54 ps before the despread register that it feeds at FF and 25 ps after
+       it at SS, so hold repair puts a buffer at the register's input that
+       also delays its setup-critical path (hold6366 and hold6367 in run 19,
+       hold4657 after the tree in run 21).
+     - Low
+     - Open. The ECO stage restores setup by faster flavours on the routed
+       database (+31.8 ps at SS in run 22). Balancing the two branches at both
+       corners would change the tree's structure.
+     - runs/r20_power_fixes.rst; signoff slack
+   * - 22
+     - The stage power estimate propagates run 19's register activity through
+       the logic without correlation, and reads run 19's routed database
+       9.7 mW above the sign-off, nearly all in combinational logic.
+     - Low
+     - Open. The estimate served only to compare stages, where the clock and
+       macro groups that the fixes change agree with the sign-off to 0.03 mW.
+       Run 22's sign-off confirmed the predicted saving (27.8 against 27.9 mW).
+     - runs/r20_power_fixes.rst

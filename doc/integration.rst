@@ -82,32 +82,32 @@ allows 30 ps of setup and 10 ps of hold uncertainty on every clock.
      - North
      - 941.1 ps
      - Baseband PLL
-     - 282.6 ps
-     - 199.6 ps
+     - 281.6 ps
+     - 197.4 ps
    * - lclk_i
      - West
      - 1157.4 ps
      - ADC, forwarded with lane I
-     - 74.9 ps
-     - 48.2 ps
+     - 75.4 ps
+     - 48.4 ps
    * - lclk_q
      - West
      - 1157.4 ps
      - ADC, forwarded with lane Q
-     - 74.9 ps
-     - 48.5 ps
+     - 75.0 ps
+     - 48.6 ps
    * - hclk
      - North
      - 4 ns
      - Bus fabric
-     - 149.3 ps
-     - 98.0 ps
+     - 152.0 ps
+     - 99.4 ps
    * - scan_clk
      - South
      - 10 ns
      - Tester, ``shift`` only
-     - 494.8 ps
-     - 315.7 ps
+     - 509.1 ps
+     - 323.0 ps
 
 The insertion delay is the mean arrival of the clock at the block's registers,
 counted from the clock pin. Every port budget of core_clk, hclk and scan_clk
@@ -117,8 +117,13 @@ exchange data with it, by the block's insertion delay, and hclk likewise
 against the bus fabric. The views ``cmsrx_SS_clocks.txt`` and
 ``cmsrx_FF_clocks.txt`` give each functional clock's mean arrival and the
 earliest and latest register, with the block's derates. The insertions in the
-table are those of run 19: the functional clocks from those files, scan_clk
+table are those of run 22: the functional clocks from those files, scan_clk
 measured the same way with the ``shift`` constraints.
+
+Each SRAM macro is clocked through a clock gate of its own at its clock pin,
+enabled by the macro's ce_in, so a macro sees a clock edge only in the cycles
+in which it is read or written. Its clock arrives between the earliest and
+the latest register of core_clk.
 
 
 Port timing
@@ -230,9 +235,9 @@ its hold time and hold uncertainty (*Nidd-CMSRX specification*, Derivations).
 
 The per-lane report, `runs/lane_clocks.rst <../runs/lane_clocks.rst>`_, gives
 each bit's clock insertion, data delay and mismatch at the capture flop, at SS
-and at FF, from the final database of run 19. There each lane clock reaches its
-capture flops in at most 83.8 ps at SS and 51.1 ps at FF, with at most 1.2 ps
-of spread, and the worst bit is 18.2 ps (SS) and 17.6 ps (FF) ahead of its
+and at FF, from the final database of run 22. There each lane clock reaches its
+capture flops in at most 85.3 ps at SS and 52.3 ps at FF, with at most 0.9 ps
+of spread, and the worst bit is 19.7 ps (SS) and 18.9 ps (FF) ahead of its
 clock, against the 40 ps above.
 
 Demodulator and bus ports
@@ -322,14 +327,16 @@ typical-only models.
      - VDD
      - VSS
    * - Drop inside the block, from its M9 pins
-     - 1.67% (11.7 mV)
-     - 1.38% (9.7 mV)
+     - 0.99% (6.9 mV)
+     - 0.87% (6.1 mV)
    * - Left for your grid, of the 3%
-     - 1.33%
-     - 1.62%
+     - 2.01%
+     - 2.13%
 
-The sign-off measured the drop in run 19 at its power corner, TT at 0.7 V, fed
-from the seven M9 straps of each net.
+The sign-off measured the drop in run 22 at its power corner, TT at 0.7 V, fed
+from the seven M9 straps of each net. The block then draws 52.3 mW on the
+workload run (an estimate), 28.0 mW of it the specification's allowance for
+the SRAMs.
 
 
 Test
@@ -360,14 +367,17 @@ The block holds 16 scan chains with 11,584 stages in all. Chain i runs from
 scan_in[i] to scan_out[i], and no chain crosses a clock domain. Every stage is
 a scan flop whose chain output is its inverted output, so a chain of odd
 length delivers its input inverted at scan_out. The lengths below are those of
-the scan report of run 19 (the same as run 14's), which also lists the stages
-of each chain in order.
+the scan report of run 22, which also lists the stages of each chain in
+order.
 Release 1.2 has 101 more stages than release 1.1, and its lane and hclk
 chains sit on other ports (release 1.1: lclk_q on chain 0, lclk_i on chain 1,
 hclk on chain 6), so scan patterns of release 1.1 do not apply. Release 1.2.1
-has the chains of release 1.2, stage for stage, so its scan patterns apply.
+has the chains of release 1.2, stage for stage. Release 1.3 has the same
+chains, ports and lengths, but its stages were stitched again after a new
+placement and stand in another order, so scan patterns of release 1.2.1 do
+not apply to it.
 
-.. list-table:: Scan chains (run 19)
+.. list-table:: Scan chains (run 22)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -408,7 +418,7 @@ The block carries spare cells, so that a later functional fix can be made in
 metal alone. They are placed in clusters of ten cells on a grid of 8 columns
 and 12 rows over the core. A grid point whose cluster would touch a macro, its
 2 um halo or the strip beside the lane pins is left empty, which leaves 62
-clusters and 620 cells (runs 11, 13, 14 and 19). Every cluster lies in one row, and its cells
+clusters and 620 cells (runs 11, 13, 14, 19 and 22). Every cluster lies in one row, and its cells
 abut in the order of the table below.
 
 .. list-table:: Cells of a cluster
@@ -513,7 +523,7 @@ hold arcs already hold the block's 5% derates, so give them no check derate.
 
 ``make check-views`` times every port of the flat netlist with its SPEF, and
 of a wrapper on the LEF and the Liberty views used as above, and holds each
-worst port path of the two to 0.5 ps. In run 19 all 483 compared paths of the
+worst port path of the two to 0.5 ps. In run 22 all 483 compared paths of the
 276 ports agreed at SS and at FF. The 16 scan_out paths of ``func``, which are
 bounded without clock latency, are present in the views but not compared.
 

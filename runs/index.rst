@@ -221,3 +221,33 @@ something.
      - 0
      - cells 9,569 (signoff), die 30,160
      - r19_release.rst
+   * - 20
+     - f63d8ea (release 1.2.1 with a clock gate on each SRAM), from a clean checkout (make signoff THREADS=8)
+     - clock tree and shift hold; stopped in detailed routing
+     - +15.7 (func, SS, after the tree)
+     - 0
+     - func +10.0 (FF, after the tree)
+     - not measured
+     - not routed
+     - not measured
+     - r20_power_fixes.rst
+   * - 21
+     - placement of run 20; BUFx12f leaves in core_clk's tree (the change of 67751c8), FLOW_CORES=4
+     - global routing
+     - +0.7 (func, SS, global-route parasitics)
+     - 0
+     - func +10.0 (FF)
+     - 0
+     - not routed
+     - cells 65,717 at global routing
+     - r20_power_fixes.rst
+   * - 22
+     - 71fd3fc (release 1.3: SRAM clock gates and BUFx12f leaves), from a clean checkout (make signoff THREADS=8)
+     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS), the release bars and 14 more DRC draws
+     - +31.8 (func, SS)
+     - 0
+     - func +8.1 (FF); shift +8.1 (FF)
+     - 0
+     - 0
+     - cells 9,438 (signoff), die 30,160
+     - r22_release.rst

@@ -36,6 +36,7 @@ CLASS_ROWS = [
     ("tree_hclk", "hclk tree buffers"),
     ("sram_driver", "SRAM clock drivers (MACRO_clock_driver)"),
     ("sram_buffer", "SRAM clock buffers (MACRO_clock_buffer)"),
+    ("sram_gate", "SRAM clock gates (ICG on a macro's clk)"),
     ("gate", "Clock gates (ICG)"),
     ("mux", "Clock muxes and scan_clk feed"),
     ("flop_gated", "Flops behind a clock gate"),
@@ -46,6 +47,9 @@ CLASS_ROWS = [
     ("logic", "Other logic"),
     ("physical", "Fill, decap and tap cells"),
 ]
+# Release 1.2.1 clocks each SRAM through a buffer and later releases through a
+# gate, so one of the two classes is empty in every build.
+SRAM_CLOCK_CLASSES = ("sram_buffer", "sram_gate")
 
 
 def say(text):
@@ -392,13 +396,27 @@ def trace_clocks(design, kinds):
                 queue.append((following, level + 1))
     if strays:
         fail("%d clock pins outside the trees, such as %s" % (len(strays), strays[0]))
-    say("clock trees: %d muxes, %d buffers, %d gates, %d sinks, %d leaf buffers, %d cells on the scan_clk feed"
-        % (len(muxes), len(tree), len(gates), len(sinks), len(leaves), len(feed)))
-    return muxes, tree, gates, sinks, leaves, feed
+
+    # Pick out the gates that clock an SRAM at its pin
+    sram_gates = {}
+    for inst, (clock, gate, driver) in sinks.items():
+        if kinds[inst] != "macro" or gate is None:
+            continue
+        if driver != gate:
+            fail("SRAM %s is clocked behind gate %s through %s, a case that has no class" % (inst, gate, driver))
+        others = ["%s/%s" % (load, pin) for load, pin, direction in design.output(gate, "GCLK")["pins"]
+                  if direction == "INPUT" and (load, pin) != (inst, "clk")]
+        if others:
+            fail("clock gate %s drives SRAM %s and %d other pins, such as %s" % (gate, inst, len(others), others[0]))
+        sram_gates[gate] = inst
+    say("clock trees: %d muxes, %d buffers, %d gates (%d at an SRAM), %d sinks, %d leaf buffers, "
+        "%d cells on the scan_clk feed" % (len(muxes), len(tree), len(gates), len(sram_gates), len(sinks),
+                                           len(leaves), len(feed)))
+    return muxes, tree, gates, sinks, leaves, feed, sram_gates
 
 
 def classify(design, kinds, trees):
-    muxes, tree, gates, sinks, _, feed = trees
+    muxes, tree, gates, sinks, _, feed, sram_gates = trees
     classes = {}
     for name in design.order:
         kind = kinds[name]
@@ -416,6 +434,8 @@ def classify(design, kinds, trees):
             group = "mux"
         elif name in tree:
             group = "tree_" + tree[name][0]
+        elif name in sram_gates:
+            group = "sram_gate"
         elif name in gates:
             group = "gate"
         elif kind == "flop":
@@ -431,6 +451,17 @@ def classify(design, kinds, trees):
         else:
             group = "logic"
         classes[name] = group
+
+    # Check that each SRAM is clocked by an SRAM clock cell
+    for name in design.order:
+        if kinds[name] != "macro":
+            continue
+        if name not in sinks:
+            fail("SRAM %s is clocked by none of %s" % (name, ", ".join(FUNCTIONAL_CLOCKS)))
+        driver = sinks[name][2]
+        if classes.get(driver) not in SRAM_CLOCK_CLASSES:
+            fail("SRAM %s is clocked by %s, which is neither an SRAM clock buffer nor an SRAM clock gate"
+                 % (name, driver))
     return classes
 
 
@@ -497,6 +528,11 @@ def power_cells(tally, whole):
             percent(tally.total, whole)]
 
 
+def tally_figures(tally):
+    return {"cells": tally.count, "internal_mw": tally.internal, "switching_mw": tally.switching,
+            "leakage_mw": tally.leakage, "total_mw": tally.total}
+
+
 POWER_HEADER = ["Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)", "Share"]
 
 
@@ -529,6 +565,7 @@ def main():
     parser.add_argument("--run", default="run 19", help="run named in the tables")
     parser.add_argument("--work", help="folder for the database dump (default: a temporary folder)")
     parser.add_argument("--out", required=True, help=".rst fragment to write")
+    parser.add_argument("--json", help="file for the figures of the tables, for scripts/power_compare.py")
     args = parser.parse_args()
 
     # Check the inputs
@@ -652,7 +689,7 @@ def main():
 
     # Trace the clocks and classify every instance
     trees = trace_clocks(design, kinds)
-    _, tree, gates, sinks, leaves, _ = trees
+    _, tree, gates, sinks, leaves, _, sram_gates = trees
     classes = classify(design, kinds, trees)
     class_tallies = collections.defaultdict(Tally)
     for name in design.order:
@@ -738,6 +775,25 @@ def main():
     rows.append(["**Total (report)**", "**%s**" % mw(figures["power_mw"]), ""])
     lines += list_table("Power groups, %s (TT, func, workload; estimates)" % run,
                         ["Group", "Power (mW)", "Share of %.1f mW" % whole], rows, [50, 20, 30])
+    summary = {"run": run, "made_by": "scripts/power_breakdown.py", "report": os.path.abspath(args.report),
+               "power_check": power_status}
+    summary["groups"] = {
+        "total_mw": figures["power_mw"],
+        "internal_mw": figures["internal_power_mw"],
+        "switching_mw": figures["switching_power_mw"],
+        "leakage_mw": figures["leakage_power_mw"],
+        "liberty_mw": whole,
+        "clock_mw": figures["clock_power_mw"],
+        "sequential_mw": figures["sequential_power_mw"],
+        "combinational_mw": figures["combinational_power_mw"],
+        "macro_mw": figures["macro_power_mw"],
+        "macro_liberty_mw": macro_tally.total,
+        "sram_clock_pins_mw": split_sums[0],
+        "sram_other_pins_mw": split_sums[1],
+        "sram_outputs_mw": split_sums[2],
+        "sram_leakage_mw": split_sums[3],
+        "macro_allowance_mw": allowance_total,
+    }
 
     # By unit
     unit_tallies = collections.defaultdict(Tally)
@@ -750,6 +806,7 @@ def main():
         elif kinds[name] != "physical":
             unit_tallies[unit_of[name]].add(instances[name])
     rows = []
+    by_unit = []
     for entry in legend:
         unit = entry[0]
         cells = unit_tallies.get(unit, Tally())
@@ -760,7 +817,12 @@ def main():
         rows.append([unit, count(cells.count), mw(cells.total), mw(sram.total) if sram.count else "",
                      mw(total), percent(total, whole),
                      mw(unit_allowance[unit]) if sram.count else ""])
+        by_unit.append({"unit": unit, "cells": cells.count, "cells_mw": cells.total, "srams": sram.count,
+                        "srams_mw": sram.total, "total_mw": total, "allowance_mw": unit_allowance[unit]})
     physical = class_tallies["physical"]
+    by_unit.append({"unit": "Fill, decap, tap", "cells": physical.count, "cells_mw": physical.total, "srams": 0,
+                    "srams_mw": 0.0, "total_mw": physical.total, "allowance_mw": 0.0})
+    summary["by_unit"] = by_unit
     rows.append(["Fill, decap, tap", count(physical.count), mw(physical.total), "", mw(physical.total),
                  percent(physical.total, whole), ""])
     rows.append(["**Total**", count(len(names) + physical.count), mw(cell_total), mw(macro_tally.total),
@@ -771,12 +833,16 @@ def main():
 
     # By class
     rows = []
+    summary["by_class"] = {}
     for key, label in CLASS_ROWS:
         tally = class_tallies.get(key)
-        if tally is None:
+        if tally is None and key not in SRAM_CLOCK_CLASSES:
             fail("class %s has no cells" % label)
+        tally = tally or Tally()
         rows.append([label] + power_cells(tally, whole))
+        summary["by_class"][key] = dict(label=label, **tally_figures(tally))
     rows.append(["**Total**"] + power_cells(everything, whole))
+    summary["by_class"]["total"] = dict(label="Total", **tally_figures(everything))
     lines += list_table("Power by cell class, %s (estimates)" % run, ["Class"] + POWER_HEADER, rows)
 
     # core_clk tree by level and by cell
@@ -784,22 +850,29 @@ def main():
     level_leaves = collections.Counter()
     level_loads = collections.Counter()
     by_size = collections.defaultdict(Tally)
+    leaf_tally = Tally()
+    upper_tally = Tally()
     for name in design.order:
         if classes[name] != "tree_core_clk":
             continue
         level = tree[name][1]
         by_level[level].add(instances[name])
         by_size[size_name(design.master[name])].add(instances[name])
+        (leaf_tally if name in leaves else upper_tally).add(instances[name])
         if name in leaves:
             level_leaves[level] += 1
         if design.output(name, "Y") is None:
             level_loads[level] += 1
     rows = []
+    core_tree = {"leaves": tally_figures(leaf_tally), "upper": tally_figures(upper_tally), "by_level": [],
+                 "by_cell": []}
     for level in sorted(by_level):
         tally = by_level[level]
         rows.append([str(level), count(tally.count), count(level_leaves[level]), count(level_loads[level]),
                      mw(tally.internal), mw(tally.switching), mw(tally.leakage), mw(tally.total),
                      percent(tally.total, whole)])
+        core_tree["by_level"].append(dict(level=level, leaves=level_leaves[level], dummy_loads=level_loads[level],
+                                          **tally_figures(tally)))
     tally = class_tallies["tree_core_clk"]
     rows.append(["**All**", count(tally.count), count(sum(level_leaves.values())), count(sum(level_loads.values())),
                  mw(tally.internal), mw(tally.switching), mw(tally.leakage), mw(tally.total),
@@ -810,6 +883,8 @@ def main():
     rows = []
     for size in sorted(by_size, key=lambda size: -by_size[size].total):
         rows.append([size] + power_cells(by_size[size], whole))
+        core_tree["by_cell"].append(dict(cell=size, **tally_figures(by_size[size])))
+    summary["core_clk_tree"] = core_tree
     lines += list_table("core_clk tree buffers by cell, %s (estimates)" % run, ["Cell"] + POWER_HEADER, rows)
 
     # Flops by clock and gate
@@ -818,11 +893,13 @@ def main():
         if classes[name] in ("flop_gated", "flop_ungated"):
             flop_tallies[(sinks[name][0], classes[name])].add(instances[name])
     rows = []
+    summary["flops_by_clock"] = []
     for clock in FUNCTIONAL_CLOCKS:
         for key, label in (("flop_gated", "behind a gate"), ("flop_ungated", "ungated")):
             tally = flop_tallies.get((clock, key))
             if tally is not None:
                 rows.append(["%s, %s" % (clock, label)] + power_cells(tally, whole))
+                summary["flops_by_clock"].append(dict(clock=clock, gated=key == "flop_gated", **tally_figures(tally)))
     lines += list_table("Flops by clock, %s (estimates)" % run, ["Flops"] + POWER_HEADER, rows)
 
     # By threshold voltage
@@ -836,10 +913,13 @@ def main():
         flavours[match.group(1)].add(instances[name])
     cells_count = sum(tally.count for tally in flavours.values())
     rows = []
+    summary["by_vt"] = {}
     for suffix, label in FLAVOURS:
         tally = flavours.get(suffix, Tally())
         rows.append(["%s (_%s)" % (label, suffix), count(tally.count), percent(tally.count, cells_count),
                      mw(tally.total), mw(tally.leakage), percent(tally.total, whole)])
+        summary["by_vt"][label] = tally_figures(tally)
+    summary["by_vt"]["SRAM macros"] = tally_figures(macro_tally)
     rows.append(["SRAM macros", count(macro_tally.count), "", mw(macro_tally.total), mw(macro_tally.leakage),
                  percent(macro_tally.total, whole)])
     lines += list_table("Power by Vt flavour, %s (fill, decap and tap cells left out; estimates)" % run,
@@ -860,17 +940,24 @@ def main():
     for name, (clock, gate, _) in sinks.items():
         if gate is not None and kinds[name] == "flop":
             below[gate].append(name)
-    rows = []
-    group_rows = collections.OrderedDict()
-    gated_flops = Tally()
-    for gate in sorted(gates, key=lambda name: (gate_group(name), name)):
-        clock = gates[gate][0]
+    shares = {}
+    duties = {}
+    for gate in gates:
         for pin in ("GCLK", "ENA"):
             if gate + "." + pin not in activity:
                 fail("no activity for %s.%s" % (gate, pin))
-        density = activity[gate + ".GCLK"][0]
-        duty = activity[gate + ".ENA"][1]
-        share = density / (2 * clock_frequency[clock])
+        shares[gate] = activity[gate + ".GCLK"][0] / (2 * clock_frequency[gates[gate][0]])
+        duties[gate] = activity[gate + ".ENA"][1]
+    register_gates = sorted((name for name in gates if classes[name] == "gate"),
+                            key=lambda name: (gate_group(name), name))
+    summary["clock_gates"] = []
+    rows = []
+    group_rows = collections.OrderedDict()
+    gated_flops = Tally()
+    for gate in register_gates:
+        clock = gates[gate][0]
+        share = shares[gate]
+        duty = duties[gate]
         flops = Tally()
         for name in below[gate]:
             flops.add(instances[name])
@@ -881,6 +968,9 @@ def main():
         short = base[len(prefix) + 1:]
         rows.append([group, short, clock, percent(share, 1, 2), percent(duty, 1, 2),
                      count(flops.count), mw(flops.total), mw(instances[gate][4])])
+        summary["clock_gates"].append({"gate": gate, "class": "gate", "group": group, "clock": clock,
+                                       "share": share, "ena_duty": duty, "flops": flops.count,
+                                       "flops_mw": flops.total, "gate_mw": instances[gate][4]})
         entry = group_rows.setdefault(group, {"gates": 0, "clock": clock, "flops": Tally(), "gate": 0.0,
                                               "shares": []})
         entry["gates"] += 1
@@ -890,8 +980,8 @@ def main():
             entry["flops"].add(instances[name])
     if gated_flops.count != class_tallies["flop_gated"].count:
         fail("%d flops below the gates, %d in the class" % (gated_flops.count, class_tallies["flop_gated"].count))
-    rows.append(["**All gates**", count(len(gates)), "", "", "", count(gated_flops.count), mw(gated_flops.total),
-                 mw(class_tallies["gate"].total)])
+    rows.append(["**All gates**", count(len(register_gates)), "", "", "", count(gated_flops.count),
+                 mw(gated_flops.total), mw(class_tallies["gate"].total)])
     lines += list_table("Clock gates of %s, with the pulses passed as a share of the gate's clock cycles "
                         "(GCLK toggle density / 2f), the ENA duty and the flops below each gate" % run,
                         ["Register group", "Gate", "Clock", "Pulses passed", "ENA duty", "Flops",
@@ -902,11 +992,40 @@ def main():
         rows.append([group, count(entry["gates"]), entry["clock"],
                      lowest if lowest == highest else "%s to %s" % (lowest, highest),
                      count(entry["flops"].count), mw(entry["flops"].total), mw(entry["gate"])])
-    rows.append(["**All**", count(len(gates)), "", "", count(gated_flops.count), mw(gated_flops.total),
+    rows.append(["**All**", count(len(register_gates)), "", "", count(gated_flops.count), mw(gated_flops.total),
                  mw(class_tallies["gate"].total)])
     lines += list_table("Clock gates by register group, %s (estimates)" % run,
                         ["Register group", "Gates", "Clock", "Pulses passed", "Flops", "Flops (mW)", "Gates (mW)"],
                         rows)
+
+    # SRAM clock gates
+    # A build that clocks its SRAMs through buffers has none, and then the
+    # table is left out.
+    gate_of = {macro: gate for gate, macro in sram_gates.items()}
+    summary["srams"] = []
+    rows = []
+    gated_pins = []
+    for name in macros:
+        gate = gate_of.get(name)
+        summary["srams"].append({"sram": name, "cell": design.master[name], "gate": gate,
+                                 "clk_toggles_per_cycle": clock_density[name] / core_frequency,
+                                 "clock_pin_mw": macro_split[name][0]})
+        if gate is None:
+            continue
+        clock = gates[gate][0]
+        gated_pins.append(macro_split[name][0])
+        rows.append([name, gate, clock, percent(shares[gate], 1, 2), percent(duties[gate], 1, 2),
+                     mw(macro_split[name][0]), mw(instances[gate][4])])
+        summary["clock_gates"].append({"gate": gate, "class": "sram_gate", "group": gate_group(gate),
+                                       "clock": clock, "share": shares[gate], "ena_duty": duties[gate],
+                                       "flops": 0, "flops_mw": 0.0, "gate_mw": instances[gate][4], "sram": name})
+    if rows:
+        rows.append(["**All**", count(len(rows)), "", "", "", mw(math.fsum(gated_pins)),
+                     mw(class_tallies["sram_gate"].total)])
+        lines += list_table("SRAM clock gates of %s, with the pulses passed as a share of the gate's clock cycles, "
+                            "the ENA duty and the clock pin of the SRAM that each gate drives (estimates)" % run,
+                            ["SRAM", "Gate", "Clock", "Pulses passed", "ENA duty", "SRAM clock pin (mW)",
+                             "Gate (mW)"], rows)
 
     # SRAM enables
     rows = []
@@ -952,6 +1071,12 @@ def main():
         handle.write("\n".join(line.rstrip() for line in lines))
     say("power check of the report: %s" % power_status)
     say("wrote %s (%d lines)" % (args.out, len(lines)))
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump(summary, handle, indent=1)
+            handle.write("\n")
+        say("wrote %s (%s, %d classes, %d clock gates)" % (args.json, run, len(summary["by_class"]) - 1,
+                                                          len(summary["clock_gates"])))
     print("power_breakdown: PASS, %.3f mW of cells and SRAM Liberty + %.1f mW allowance = %.3f mW as in %s"
           % (whole, allowance_total, figures["power_mw"], args.report), flush=True)
 
