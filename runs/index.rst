@@ -243,7 +243,7 @@ something.
      - r20_power_fixes.rst
    * - 22
      - 71fd3fc (release 1.3: SRAM clock gates and BUFx12f leaves), from a clean checkout (make signoff THREADS=8)
-     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS), the release bars and 14 more DRC draws
+     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS), the release bars and 14 more DRC draws (269 of 315 windows)
      - +31.8 (func, SS)
      - 0
      - func +8.1 (FF); shift +8.1 (FF)

@@ -163,6 +163,136 @@ chain (checks/scan_shift.py).
 DRC beyond the default draw
 ---------------------------
 
-The default draw of the sign-off's drc check passed with no marker in a judged
-rule and 35,010 markers in the stock rules. The further draws are given in
-the section below, once they have run.
+Sign-off's drc check runs the flow's KLayout deck on 63 of the die's 315
+windows of about 10 um, drawn by a race weighted by each window's signal
+shapes. On this build's routed DEF (written from 6_final.odb),
+scripts/drc_seeds.py chose 14 seeds from seeds 1 to 100,000, greedily by the
+windows that each adds to the default draw (``--candidates 100000 --pick
+14``). Each seed then ran the check on run 22's GDS, in the background, three
+at a time::
+
+   signoff run signoff/cmsrx.toml --only drc --seed N -j 4 --out DIR
+
+about 9 minutes each, and scripts/drc_windows.py counted the windows from the
+clips that each run wrote:
+
+.. list-table:: DRC draws on run 22's GDS
+   :header-rows: 1
+
+   * - Draw
+     - drc check
+     - Markers judged
+     - Markers in stock rules
+     - New windows
+     - Windows covered
+   * - default
+     - pass, 3 of 3 items
+     - 0
+     - 35,010
+     - 63
+     - 63 (20.0%)
+   * - seed 70783
+     - pass, 3 of 3 items
+     - 0
+     - 34,113
+     - 56
+     - 119 (37.8%)
+   * - seed 81120
+     - pass, 3 of 3 items
+     - 0
+     - 34,877
+     - 38
+     - 157 (49.8%)
+   * - seed 35744
+     - pass, 3 of 3 items
+     - 0
+     - 34,353
+     - 26
+     - 183 (58.1%)
+   * - seed 1718
+     - pass, 3 of 3 items
+     - 0
+     - 34,465
+     - 16
+     - 199 (63.2%)
+   * - seed 35331
+     - pass, 3 of 3 items
+     - 0
+     - 34,000
+     - 12
+     - 211 (67.0%)
+   * - seed 3664
+     - pass, 3 of 3 items
+     - 0
+     - 33,440
+     - 9
+     - 220 (69.8%)
+   * - seed 18396
+     - pass, 3 of 3 items
+     - 0
+     - 32,926
+     - 8
+     - 228 (72.4%)
+   * - seed 9434
+     - pass, 3 of 3 items
+     - 0
+     - 33,231
+     - 7
+     - 235 (74.6%)
+   * - seed 14908
+     - pass, 3 of 3 items
+     - 0
+     - 34,742
+     - 6
+     - 241 (76.5%)
+   * - seed 33603
+     - pass, 3 of 3 items
+     - 0
+     - 31,875
+     - 6
+     - 247 (78.4%)
+   * - seed 63621
+     - pass, 3 of 3 items
+     - 0
+     - 35,583
+     - 6
+     - 253 (80.3%)
+   * - seed 66257
+     - pass, 3 of 3 items
+     - 0
+     - 33,469
+     - 6
+     - 259 (82.2%)
+   * - seed 815
+     - pass, 3 of 3 items
+     - 0
+     - 34,118
+     - 5
+     - 264 (83.8%)
+   * - seed 64137
+     - pass, 3 of 3 items
+     - 0
+     - 34,562
+     - 5
+     - 269 (85.4%)
+
+All 15 draws passed, and together they ran the deck on 269 of the 315 windows
+(85.4%), the coverage that the script had predicted within one window. No
+draw found a marker in a rule that the sign-off judges. Each draw listed
+31,875 to 35,583 markers in the 17 rules that stock ASAP7 blocks break too,
+which the sign-off counts as drc_stock_markers and does not judge. Summed
+over the draws (a window counted once in each draw that took it), they are
+V4.M5.AUX.2 114,038, V7.M8.AUX.2 112,840, V6.M7.AUX.2 85,033, M1.S.2 56,569,
+V2.M3.AUX.2 54,669, LIG.S.4-5 53,472, V5.M6.AUX.2 17,279, V1.S.4 9,762,
+M4.S.5 3,318, M1.S.6 1,605, LIG.LISD.S.7 1,028, V0.S.1 760, M4.S.3 138,
+M5.S.5 130, GATE.ACTIVE.S.4 93, M4.S.4 24 and M1.S.4-5 6. The requirement
+allows no class of error beyond a stock block's, so they are not misses.
+
+The 46 windows that no draw took are 39 in the east third over the eight
+buffer SRAMs (x from 98 um), 3 in the column along the west edge, one beside
+the estimate SRAMs at the south edge (x 20 um, y 10 um), one on the north
+edge (x 69 um) and two at x 79 um, y 166 and 175 um. Their contents were not
+checked by the deck.
+
+The figures that pass through the SRAMs (slack on their paths, power and IR
+drop) rest on their typical-only views and are estimates.

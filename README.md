@@ -7,21 +7,162 @@ decodes the RS(33,17) header and hands the corrected chip stream, the estimate
 and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
-**Status: signed off, release 1.2.1 (commit 7f0f7f2).** `make signoff
-THREADS=8` from a clean checkout of commit 7f0f7f2 with the locked limits
-beside it (run 19, 1 h 44 min) gives `SIGNOFF PASS cmsrx: 30 passed; not
-applicable: antenna, levels, faults, record`, and `signoff run
-signoff/cmsrx.toml --release` on the same build gives `SIGNOFF PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`.
+**Status: signed off, release 1.3 (commit 71fd3fc).** `make signoff
+THREADS=8` from a clean checkout of commit 71fd3fc with the locked limits and
+the locked testbench beside it (run 22, 1 h 15 min) gives `SIGNOFF PASS
+cmsrx: 30 passed; not applicable: antenna, levels, faults, record`, and
+`signoff run signoff/cmsrx.toml --release` on the same build gives `SIGNOFF
+PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`.
 signoff/pending is empty and there is no tb/pending. Every figure below comes
-from run 19 unless it names another run
-([runs/r19_release.rst](runs/r19_release.rst)). One functional weakness found
-after the release stands open: on rare noisy frames with two paths of nearly
+from run 22 unless it names another run
+([runs/r22_release.rst](runs/r22_release.rst)). Release 1.3 draws 52.3 mW at
+TT on the workload run, 27.8 mW less than release 1.2.1, at the same
+function, clocks, pins, outline and margins. One functional weakness found
+after release 1.2 stands open: on rare noisy frames with two paths of nearly
 equal amplitude the search locks on the weaker path (see "What is open").
 
-<img src="runs/r19_units.png" width="260" alt="cmsrx, final database of run 19, cells coloured by unit">
+<img src="runs/r22_units.png" width="260" alt="cmsrx, final database of run 22, cells coloured by unit">
 
-The picture shows run 19's routed cells coloured by unit beside the SRAM
+The picture shows run 22's routed cells coloured by unit beside the SRAM
 macros, the lane fences and the pins (flow/picture.py --units).
+
+## Release 1.3
+
+Release 1.3 of cmsrx is commit 71fd3fc. It recovers power from release 1.2.1
+(commit 7f0f7f2, run 19) at the same function, clocks, pins and outline. Run
+19's breakdown ([runs/r19_power.rst](runs/r19_power.rst)) showed that the ten
+SRAM macros' clock pins drew 28.6 mW of the 52.1 mW beside the
+specification's allowance for the SRAMs, because their model charges every
+clock edge while ce_in is high in only 11.5% of a chip buffer bank's cycles,
+and that core_clk's 466 leaf buffers, all BUFx24, drew 5.5 mW. Both fixes
+were judged on stage databases with an activity-based estimate
+([runs/r20_power_fixes.rst](runs/r20_power_fixes.rst)) and built together
+in run 22. The other causes and why they were left are in the breakdown
+record and in the review table ([doc/design_review.rst](doc/design_review.rst),
+rows 17 to 22).
+
+Power at TT on the workload run, by the sign-off (estimates, because the
+SRAMs have typical-only models and a fixed allowance). The tables were
+written by scripts/power_compare.py from the breakdowns of both runs
+(scripts/power_breakdown.py, [runs/r22_power.rst](runs/r22_power.rst)):
+
+| Group | Run 19 (mW) | Run 22 (mW) | Change (mW) |
+|---|--:|--:|--:|
+| **Total (report)** | 80.113 | 52.313 | -27.800 |
+| Internal | 44.430 | 16.833 | -27.597 |
+| Switching | 6.215 | 6.032 | -0.183 |
+| Leakage | 1.468 | 1.448 | -0.020 |
+| Liberty total (cells and SRAMs) | 52.113 | 24.313 | -27.800 |
+| Clock | 7.928 | 5.981 | -1.947 |
+| Sequential | 9.451 | 9.428 | -0.023 |
+| Combinational | 4.786 | 4.720 | -0.066 |
+| Macro group (report) | 57.948 | 32.184 | -25.764 |
+| Macro, Liberty part | 29.948 | 4.184 | -25.764 |
+| SRAM clock pins, internal | 28.584 | 2.818 | -25.766 |
+| SRAM other pins, internal | 0.020 | 0.020 | 0.000 |
+| SRAM outputs, switching | 0.055 | 0.057 | +0.002 |
+| SRAM leakage | 1.289 | 1.289 | 0.000 |
+| Macro, fixed allowance | 28.000 | 28.000 | 0.000 |
+
+By unit, with the SRAMs' Liberty power in their unit and the allowance left
+out:
+
+| Unit | Cells, run 19 | Cells, run 22 | Run 19 (mW) | Run 22 (mW) | Change (mW) |
+|---|--:|--:|--:|--:|--:|
+| Lane I capture | 775 | 846 | 0.264 | 0.280 | +0.016 |
+| Lane Q capture | 665 | 701 | 0.243 | 0.245 | +0.001 |
+| Lane pairing | 145 | 102 | 0.080 | 0.065 | -0.015 |
+| NCO, derotator | 4,331 | 4,541 | 2.078 | 2.095 | +0.017 |
+| Golay correlator | 10,180 | 9,821 | 1.620 | 1.621 | +0.001 |
+| Sync, freq. loop | 6,991 | 6,866 | 0.764 | 0.717 | -0.047 |
+| Channel estimator | 5,165 | 5,072 | 6.311 | 0.784 | -5.527 |
+| Chip buffer | 4,417 | 4,484 | 25.865 | 5.680 | -20.185 |
+| RAKE | 16,263 | 15,634 | 5.034 | 4.944 | -0.091 |
+| RS decoder | 6,267 | 6,341 | 1.010 | 1.009 | 0.000 |
+| Frame control | 1,567 | 1,580 | 0.482 | 0.484 | +0.002 |
+| Output ports | 1,140 | 1,123 | 0.423 | 0.422 | 0.000 |
+| AHB, registers | 1,686 | 1,733 | 0.298 | 0.299 | +0.001 |
+| Clocks, resets | 1,424 | 1,411 | 7.635 | 5.664 | -1.972 |
+| Test | 1,236 | 1,249 | 0.006 | 0.005 | -0.001 |
+| Fill, decap, tap | 92,839 | 92,984 | 0.000 | 0.000 | 0.000 |
+| **Total** | 155,091 | 154,488 | 52.113 | 24.313 | -27.800 |
+
+By cell class:
+
+| Class | Cells, run 19 | Cells, run 22 | Run 19 (mW) | Run 22 (mW) | Change (mW) |
+|---|--:|--:|--:|--:|--:|
+| core_clk tree, leaf buffers | 466 | 466 | 5.459 | 3.777 | -1.682 |
+| core_clk tree, upper levels and dummy loads | 249 | 245 | 1.728 | 1.645 | -0.083 |
+| Lane clock trees (lclk_i, lclk_q) | 8 | 8 | 0.064 | 0.064 | +0.001 |
+| hclk tree | 52 | 53 | 0.159 | 0.159 | 0.000 |
+| SRAM clock drivers | 10 | 10 | 0.219 | 0.221 | +0.001 |
+| SRAM clock buffers | 10 | 0 | 0.207 | 0.000 | -0.207 |
+| SRAM clock gates | 0 | 10 | 0.000 | 0.023 | +0.023 |
+| Register clock gates | 50 | 50 | 0.082 | 0.082 | 0.000 |
+| Clock muxes and scan_clk feed | 35 | 35 | 0.011 | 0.011 | 0.000 |
+| Flops behind a clock gate | 8,074 | 8,074 | 4.336 | 4.331 | -0.005 |
+| Ungated flops | 3,510 | 3,510 | 5.116 | 5.097 | -0.019 |
+| Hold buffers | 2,405 | 2,143 | 0.193 | 0.242 | +0.049 |
+| Spare cells | 620 | 620 | 0.000 | 0.000 | 0.000 |
+| SRAM macros (Liberty) | 10 | 10 | 29.948 | 4.184 | -25.764 |
+| Other logic | 46,763 | 46,280 | 4.591 | 4.476 | -0.115 |
+| **Liberty total** |  |  | 52.113 | 24.313 | -27.800 |
+
+What changed from release 1.2.1 for the chip team:
+
+- SRAM clocks. Each SRAM wrapper has a clock gate enabled by the macro's
+  ce_in, with its test enable on scan_en (*Nidd-CMSRX specification*, Clock
+  gating). The ten gates are `u_cbuf.g_bank[0].u_bank.u_clock_gate.u_icg` to
+  `u_cbuf.g_bank[7].u_bank.u_clock_gate.u_icg`,
+  `u_chest.u_estimate0.u_clock_gate.u_icg` and
+  `u_chest.u_estimate1.u_clock_gate.u_icg` (ICGx4_ASAP7_75t_SL). Each sits at
+  its macro's clock pin, in place of the leaf buffer `MACRO_clock_buffer`,
+  which is gone, and is fed by the same `MACRO_clock_driver`
+  (BUFx24_ASAP7_75t_SL). A macro is now clocked only in the cycles in which it
+  is read or written.
+- Clock tree. core_clk's leaf buffers are BUFx12f_ASAP7_75t_SL instead of
+  BUFx24_ASAP7_75t_SL. The tree and every repair after it were built again.
+  core_clk's mean insertion is 281.6 ps at SS and 197.4 ps at FF (release
+  1.2.1: 282.6 and 199.6 ps), and scan_clk's 509.1 and 323.0 ps (494.8 and
+  315.7 ps) ([doc/integration.rst](doc/integration.rst), Clocks).
+- Cells: 61,504 logic cells with the 620 spares (release 1.2.1: 62,252), of
+  them 2,143 hold buffers (2,405), 9.9% SLVT (10.7%).
+- Timing views: take every view again from this release (`make views`):
+  GDS, netlists, SPEF, Liberty and the mode SDCs. The LEF abstract is
+  unchanged (views/cmsrx.lef, held equal to the built one by the sign-off).
+- Scan: 16 chains with the same 11,584 flops and the same lengths, but in
+  another order (11,523 stages moved), so scan patterns of release 1.2.1 do
+  not apply. Generate them again from this release's scan report.
+- Unchanged: function (the locked testbench and its cases pass on the RTL and
+  the netlist), registers, ports, pins, pin order, outline, macro places,
+  constraints (constraints/func.sdc, constraints/shift.sdc), port budgets, the
+  loop's latency and the 620 spare cells.
+
+What the chip team takes:
+
+- the views that `make views` writes from the final database (GDS, LEF
+  abstract, Liberty at SS and FF with minimum views, netlists with and without
+  supplies, SPEF at SS and FF, the SDC of each mode), and the committed
+  abstract views/cmsrx.lef, which the sign-off holds equal to the built one;
+- constraints/func.sdc and constraints/shift.sdc, the signed-off constraints;
+- the pin-order file flow/pin_order.txt;
+- the integration notes [doc/integration.rst](doc/integration.rst) and the
+  per-lane report [runs/lane_clocks.rst](runs/lane_clocks.rst).
+
+Not applicable in the release run: antenna (the kit has no antenna rules),
+levels (no hardened block inside), faults (no planted fault is listed). The
+items that stand are listed under "What is open"; none of them fails a
+sign-off check.
+
+## Release history
+
+| Release | Commit | Run | Sign-off | Change |
+|---|---|---|---|---|
+| 1.0 | fa85009 | 7 | SIGNOFF PASS, release bars passed | first release |
+| 1.1 | 097b9fb | 10 | SIGNOFF PASS, release bars passed | ECO stage on the routed database |
+| 1.2 | 2d6268c | 14 | SIGNOFF PASS, release bars passed; one listed miss: 2,622 hold buffers against release 1.1's 2,506 | frequency loop from the first half of the window (RTL), spare cells |
+| 1.2.1 | 7f0f7f2 | 19 | SIGNOFF PASS, release bars passed, pending list empty | SRAM clock feed (flow only) |
+| 1.3 | 71fd3fc | 22 | SIGNOFF PASS, release bars passed, pending list empty | power recovery: SRAM clock gates (RTL and flow), BUFx12f leaves (flow); 80.1 to 52.3 mW |
 
 ## Release 1.2.1
 
@@ -31,10 +172,10 @@ and by its empty pending list. It was built from a clean checkout and signed
 off in run 19, and that run's record landed after it (runs/signoff.csv and
 runs/lane_clocks.rst as the run wrote them,
 [runs/r19_release.rst](runs/r19_release.rst) and
-[runs/r19_paths.rst](runs/r19_paths.rst)). The commits on main after it
-change no design, flow, constraint or sign-off file: they add the records, the
-documents, and the loop runs on the RTL with their two Makefile targets
-(`make loop-rtl`, `make loop-rtl-probe`). The release bars
+[runs/r19_paths.rst](runs/r19_paths.rst)). The commits after it up to
+2654df6 change no design, flow, constraint or sign-off file: they add the
+records, the documents, and the loop runs on the RTL with their two Makefile
+targets (`make loop-rtl`, `make loop-rtl-probe`). The release bars
 passed on run 19's build:
 
     signoff run signoff/cmsrx.toml --release -j 8 --out build/signoff/release
@@ -61,31 +202,6 @@ What changed from release 1.2 for the chip team:
   macro places, constraints (constraints/func.sdc, constraints/shift.sdc),
   port budgets, the scan chains stage for stage (scan patterns of release 1.2
   apply) and the 620 spare cells.
-
-What the chip team takes:
-
-- the views that `make views` writes from the final database (GDS, LEF
-  abstract, Liberty at SS and FF with minimum views, netlists with and without
-  supplies, SPEF at SS and FF, the SDC of each mode), and the committed
-  abstract views/cmsrx.lef, which the sign-off holds equal to the built one;
-- constraints/func.sdc and constraints/shift.sdc, the signed-off constraints;
-- the pin-order file flow/pin_order.txt;
-- the integration notes [doc/integration.rst](doc/integration.rst) and the
-  per-lane report [runs/lane_clocks.rst](runs/lane_clocks.rst).
-
-Not applicable in the release run: antenna (the kit has no antenna rules),
-levels (no hardened block inside), faults (no planted fault is listed). The
-items that stand are listed under "What is open"; none of them fails a
-sign-off check.
-
-## Release history
-
-| Release | Commit | Run | Sign-off | Change |
-|---|---|---|---|---|
-| 1.0 | fa85009 | 7 | SIGNOFF PASS, release bars passed | first release |
-| 1.1 | 097b9fb | 10 | SIGNOFF PASS, release bars passed | ECO stage on the routed database |
-| 1.2 | 2d6268c | 14 | SIGNOFF PASS, release bars passed; one listed miss: 2,622 hold buffers against release 1.1's 2,506 | frequency loop from the first half of the window (RTL), spare cells |
-| 1.2.1 | 7f0f7f2 | 19 | SIGNOFF PASS, release bars passed, pending list empty | SRAM clock feed (flow only) |
 
 ## Release 1.2
 
@@ -145,6 +261,9 @@ The RTL was frozen at commit fb87f43 for releases 1.0 and 1.1. Release 1.2
 two-path frames (commit b34ef1f) ended 96 and 40 LSB off on the frozen RTL.
 The change touches the correlator (it hands on the first half of its window),
 the detector (which feeds that half to the CORDIC) and the loop filter (gain).
+Release 1.3 changes it again, in commit f63d8ea, for power: each SRAM
+wrapper gains a clock gate on the macro's ce_in, which run 19's breakdown
+named as the cause of 28.6 mW. No register, port or function changes.
 The outline follows from 53% utilization of the netlist of fb87f43 (58,292
 cells, run 2) and stays fixed:
 
@@ -164,27 +283,27 @@ typical-only timing and power views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +31.6 ps (SS), hold +30.7 / +16.8 / +8.0 ps (SS / TT / FF), extracted (estimate) | run 19, signoff |
-| Scan shift mode, 10 ns | setup and hold met | setup +290.7 ps (SS), hold +30.7 / +16.8 / +8.0 ps (SS / TT / FF) | run 19, signoff |
-| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput, run 19 |
-| Frequency accuracy | 32 LSB of fw (the RAKE tracker's slew), bench 24 LSB | model over the channel set: 14 LSB without noise, 21 LSB at noise rms 1.5; RTL over its worst channels: 21 LSB, within 6 LSB of the model (624 frames); bench runs: 16 LSB at most | runs/frequency_sweep.rst (model; `make loop-rtl`, `make loop-rtl-probe` on the RTL of release 1.2.1), bench |
-| Cells | about 50,000, fingers 4 to 12 | 58,992 synthesized at four fingers; 62,252 logic cells routed, 620 of them spares | run 19 |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | 335.9 / 243.9 ps, 50.3 / 46.2 ps | run 19, checks/clock_tree.tcl |
-| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 83.8, 1.0, 18.2 ps | run 19, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Same at FF | 120, 20, 40 ps | 51.1, 1.2, 17.6 ps | run 19, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 19, signoff clocks |
-| SLVT share | at most 35% of instances | 10.7% of 62,252 logic cells | run 19, checks/slvt_share.tcl |
-| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) for releases 1.2 and 1.2.1 | 2,405 (release 1.2: 2,622, run 14) | run 19, flow log |
-| Spare cells | about 1% of the cells | 620 cells in 62 clusters | run 19, flow/spare_cells.tcl |
-| Outline, pins, pin order, macros | as release 1.1 | 0 changes | run 19, signoff frozen |
-| Power, TT, workload | none set | 80.1 mW (estimate: it rests on the SRAMs' power views and the specification's allowance for them) | run 19, signoff |
-| Static IR drop per rail | 3% | 1.67% VDD, 1.38% VSS, at TT (estimate) | run 19, signoff |
-| Utilization at start | 53% | 54.05% with taps and spares | run 19, checks/utilization.tcl |
+| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +31.8 ps (SS), hold +28.5 / +16.2 / +8.1 ps (SS / TT / FF), extracted (estimate) | run 22, signoff |
+| Scan shift mode, 10 ns | setup and hold met | setup +335.5 ps (SS), hold +28.5 / +16.2 / +8.1 ps (SS / TT / FF) | run 22, signoff |
+| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput, run 22 |
+| Frequency accuracy | 32 LSB of fw (the RAKE tracker's slew), bench 24 LSB | model over the channel set: 14 LSB without noise, 21 LSB at noise rms 1.5; RTL over its worst channels: 21 LSB, within 6 LSB of the model (624 frames); bench runs: 16 LSB at most | runs/frequency_sweep.rst (model; `make loop-rtl`, `make loop-rtl-probe` on the RTL of releases 1.2.1 and 1.3), bench |
+| Cells | about 50,000, fingers 4 to 12 | 58,447 synthesized at four fingers; 61,504 logic cells routed, 620 of them spares | run 22 |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps; for release 1.3 latest arrival at most 342.1 ps at SS | 334.6 / 244.2 ps, 49.4 / 49.7 ps | run 22, checks/clock_tree.tcl |
+| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 85.3, 0.8, 19.7 ps | run 22, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Same at FF | 120, 20, 40 ps | 52.3, 0.9, 18.9 ps | run 22, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 22, signoff clocks |
+| SLVT share | at most 35% of instances | 9.9% of 61,504 logic cells (release 1.2.1: 10.7%) | run 22, checks/slvt_share.tcl |
+| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) for releases 1.2 to 1.3 | 2,143 (release 1.2.1: 2,405, run 19) | run 22, power breakdown |
+| Spare cells | about 1% of the cells | 620 cells in 62 clusters | run 22, flow/spare_cells.tcl |
+| Outline, pins, pin order, macros | as release 1.1 | 0 changes | run 22, signoff frozen |
+| Power, TT, workload | at most 72.1 mW for release 1.3 (10% below release 1.2.1) | 52.3 mW (release 1.2.1: 80.1 mW, run 19); estimate: it rests on the SRAMs' power views and the specification's allowance for them | run 22, signoff |
+| Static IR drop per rail | 3% | 0.99% VDD, 0.87% VSS, at TT (estimate) | run 22, signoff |
+| Utilization at start | 53% | 53.86% with taps and spares | run 22, checks/utilization.tcl |
 | Die area (goal) | at most 30,160 um2 | 30,159.9 um2 | outline, signoff goals |
-| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 19, signoff routing |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck); DRC on 270 of the 315 windows (85.7%) in 15 draws, no marker judged | run 19, signoff |
-| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | run 19, signoff mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock among them), then with `--release` SIGNOFF PASS, 31 passed (record among them) | run 19, signoff |
+| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 22, signoff routing |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck); DRC on 269 of the 315 windows (85.4%) in 15 draws, no marker judged | run 22, signoff |
+| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | run 22, signoff mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock among them), then with `--release` SIGNOFF PASS, 31 passed (record among them) | run 22, signoff |
 
 ## What is open
 
@@ -208,17 +327,31 @@ Nothing fails a sign-off check. These items stand:
   of the 8 allowed at 2 MHz); the early-path frame of full_scale ends 16 LSB
   off at a threshold of 95% of its first peak; mutant 95 is caught through
   the clock phases of one run. The loop runs on the RTL are make targets,
-  not part of CI or the sign-off.
-- Hold buffers: 2,405 meet release 1.1's 2,506 but not the aim of about
-  2,000 ([runs/r19_release.rst](runs/r19_release.rst)).
+  not part of CI or the sign-off. They were run again on release 1.3's RTL
+  and gave the same frames and the same seven misses.
+- Hold buffers: 2,143 meet release 1.1's 2,506 but not the aim of about
+  2,000 ([runs/r22_release.rst](runs/r22_release.rst)). Part of them comes
+  from the balance between core_clk's branch to the clock gates and its
+  branch to the free registers, which turns round between SS and FF: a
+  delay-line flop behind a gate is clocked 54 ps before the register that it
+  feeds at FF and 25 ps after it at SS, so hold buffers land on paths that
+  are critical for setup (runs/r20_power_fixes.rst, Setup;
+  doc/design_review.rst, row 21).
+- Power beyond release 1.3: 3,268 ungated core_clk flops draw 4.95 mW at
+  1.5 uW each against 0.54 uW behind a gate, and the RAKE's gated flops 2.6 mW.
+  Gating the idle groups (the RS decoder's 1.0 mW first) was not taken,
+  because it changes the clocking of several units for at most about 3 mW.
+  The figures rest on run 19's breakdown and the power figures are estimates
+  ([runs/r19_power.rst](runs/r19_power.rst); doc/design_review.rst, row 19).
 - DRC beyond the default draw: 15 draws (the default and 14 seeds chosen by
-  scripts/drc_seeds.py) ran the deck on 270 of the die's 315 windows (85.7%)
-  of run 19's GDS, with no marker in a judged rule. The 45 windows left, 38 of
+  scripts/drc_seeds.py) ran the deck on 269 of the die's 315 windows (85.4%)
+  of run 22's GDS, with no marker in a judged rule. The 46 windows left, 39 of
   them over the eight buffer SRAMs, which the draw seldom takes, were not
-  checked ([runs/r19_release.rst](runs/r19_release.rst)).
-- Margins: core_clk's latest arrival leaves 14.1 ps of its 350 ps at SS
-  (335.9 ps); hold at FF is 8.0 ps in both modes, exactly the ECO stage's
-  target.
+  checked ([runs/r22_release.rst](runs/r22_release.rst)).
+- Margins: core_clk's latest arrival leaves 15.4 ps of its 350 ps at SS
+  (334.6 ps); hold at FF is 8.1 ps in both modes, at the ECO stage's target
+  of 8 ps; func setup at SS is 1.8 ps above the job's bar of 30 ps, which the
+  ECO stage reached with three flop swaps from +25.1 ps.
 - The ECO stage only swaps flavours, which need no placement or routing. An
   ECO that adds or resizes cells (hold buffers, larger flops) would need
   incremental routing; one such attempt was dropped when the detailed router
@@ -233,6 +366,10 @@ Nothing fails a sign-off check. These items stand:
   constraints set scan_en at the port and are not affected.
 - The spare grid (8 by 12 points, 62 clusters) was chosen once and judged
   only by the router's zero violations.
+- The stage power estimate (scripts/power_estimate.tcl) borrows run 19's
+  activity and propagates it through the logic, which reads run 19's routed
+  database 9.7 mW above the sign-off, nearly all in combinational logic. It
+  served only to compare stages.
 - The synthesized count is 18% over the planned 50,000 cells even at four
   fingers, the lowest setting.
 
@@ -251,7 +388,7 @@ Nothing fails a sign-off check. These items stand:
 | doc/ | Specification, interface, integration notes and review table (reStructuredText) |
 | signoff/ | Sign-off configuration, locked limits, the pending list and the frozen start of release 1.1 (release_1_1_start.def, generated by flow/release_start.tcl) |
 | runs/ | Table of runs, a record of each run that decided something, signoff.csv, the per-lane report (lane_clocks.rst) and path excerpts |
-| scripts/ | Table generator, path excerpts, the setup what-if on a routed database, the choice of DRC draws and the count of the windows they covered, the frequency loop on the RTL over chosen channels (loop_rtl.py), and the CI checks |
+| scripts/ | Table generator, path excerpts, the setup what-if on a routed database, the choice of DRC draws and the count of the windows they covered, the frequency loop on the RTL over chosen channels (loop_rtl.py), the power breakdown of a signed-off build and the comparison of two (power_breakdown.py, power_classes.tcl, power_compare.py), the power estimate of a stage database (power_estimate.tcl), the receiver-phase monitor for the bench (phase_monitor.sv), and the CI checks |
 
 ## Tools
 
@@ -266,11 +403,13 @@ fakeram7_128x64.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs: the model self-test, the cases against their generator, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan targets, and signoff's lock, design, bench, coverage and mutant checks. It ends with a line `N passed, M failed`. |
-| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (1 h 44 min in run 19; 3 h 4 min in run 13, on a shared machine) |
+| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (1 h 15 min in run 22; 3 h 4 min in run 13, on a shared machine) |
 | `make views`, `make check-views`, `make check-views-self-test` | The hand-off views from the final database into build/views, their readback against the flat netlist, and the readback shown failing on damaged views |
 | `make bench` | The twelve bench runs in Verilator, locally |
 | `make check-model`, `make check-cases` | Model self-test; regenerate the cases and compare |
 | `make loop-rtl`, `make loop-rtl-probe` | The frequency loop on the RTL: frames for chosen two-path channels made by the cases' generator, run through the model and the Verilator bench, FREQ_WORD of each tabulated beside the model's (runs/frequency_sweep.rst, runs/loop_rtl.csv); both fail on the open item above |
+| `python3 scripts/power_breakdown.py --odb ... --instances ... --json ... --out ...` | The power of a signed-off build by group, unit, cell class, Vt flavour and clock gate, from the sign-off's outputs (runs/r22_power.rst gives the full command); `scripts/power_compare.py --before A.json --after B.json --out F.md` sets two side by side |
+| `openroad -exit scripts/power_estimate.tcl` with ESTIMATE_ODB, ESTIMATE_SDC, ESTIMATE_ACTIVITY, ESTIMATE_PARASITICS, ESTIMATE_LIMITS and PLATFORM_DIR set | An activity-based power estimate of a stage database from a sign-off run's activity (runs/r20_power_fixes.rst) |
 | `python3 model/frequency_sweep.py` | The frequency loop's worst error over the two-path channel set (runs/frequency_sweep.rst), under a minute on 8 processes |
 | `make flow-place`, `flow-dp`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | The flow stage by stage, each from the previous saved database, in build/flow; `flow-final` includes the ECO stage |
 | `make flow-eco` | The ECO stage alone (flavour swaps against extracted parasitics, flow/eco.tcl), on 5_route.odb as it stands; `flow-final` runs it on the routed and named database |
