@@ -37,7 +37,9 @@ clock edge while ce_in is high in only 11.5% of a chip buffer bank's cycles,
 and that core_clk's 466 leaf buffers, all BUFx24, drew 5.5 mW. Both fixes
 were judged on stage databases with an activity-based estimate
 ([runs/r20_power_fixes.rst](runs/r20_power_fixes.rst)) and built together
-in run 22. The other causes and why they were left are in the breakdown
+in run 22. The commits on main after 71fd3fc change no design, flow,
+constraint or sign-off file: they add the records, the documents and the
+power scripts. The other causes and why they were left are in the breakdown
 record and in the review table ([doc/design_review.rst](doc/design_review.rst),
 rows 17 to 22).
 
