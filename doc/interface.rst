@@ -298,8 +298,9 @@ beat 63.
      - Q of tap 2k + 1
 
 The port reads the estimate from a macro that the next frame overwrites from
-its second CES window on. If the stream has not been read out when that window
-starts, it is aborted as above, and the drop is counted in EVENTS[23:16].
+its second CES window on. If the port has not read the whole estimate from the
+macro when that window starts, the stream is aborted as above, and the drop is
+counted in EVENTS[23:16].
 
 Header stream
 -------------
@@ -320,6 +321,9 @@ uncorrectable.
    * - 4
      - B[16] in [7:0], the number of corrected bytes (0 to 8) in [19:16],
        the uncorrectable flag in [31], other bits 0
+
+The corrected count covers all 33 bytes of the codeword, parity bytes
+included, and is 0 for an uncorrectable header.
 
 The payload length is L = B[0] + 256 B[1], in units of 64 chips.
 
@@ -406,7 +410,7 @@ read-only registers are ignored, and bits not listed below read 0.
      - RO
      - 0
      - [3:0] corrected count and [8] uncorrectable flag of the last decoded
-       header, [31:16] headers decoded
+       header, as on its beat 4, [31:16] headers decoded
    * - 0x028
      - EVENTS
      - RO
@@ -421,8 +425,9 @@ read-only registers are ignored, and bits not listed below read 0.
 
 STATUS to EVENTS are core values that reach the register file in the status
 bundle. They lag the core by at most 60 ns, and the core clears them on rst_n.
-STATUS[8] is set once the core has loaded a configuration bundle with the valid
-bit since its last reset.
+Each 8-bit count in EVENTS stops at 255. FRAME_COUNT and the header count in
+HDR_STATUS[31:16] wrap modulo 2\ :sup:`16`. STATUS[8] is set once the core has
+loaded a configuration bundle with the valid bit since its last reset.
 
 Configuration
 -------------
@@ -466,11 +471,12 @@ Where requests meet
        window writes each word 128 cycles before the next window reads it, so
        the order is fixed.
    * - A new frame's CES while the last estimate is still unread
-     - The estimate port goes on during the first CES window. If the stream is
-       not complete when the second window starts, the beats already in the
-       port's output stage (at most three) are delivered and an abort beat
-       follows. EVENTS[23:16] counts the
-       drop. The new estimate follows after its own est_done.
+     - The estimate port goes on during the first CES window. If the port has
+       not read the whole estimate from the macro when the second window
+       starts, the beats already in the port's output stage (at most three)
+       are delivered and an abort beat follows. EVENTS[23:16] counts the
+       drop. An estimate read whole ends with its last beat as usual. The new
+       estimate follows after its own est_done.
    * - A header decoded while the previous header is not fully taken
      - The new header is dropped, and EVENTS[31:24] counts it. The beats of the
        previous header continue unchanged. HDR_STATUS describes the new
@@ -483,7 +489,10 @@ Where requests meet
        stream is aborted, EVENTS[15:8] counts the overflow and the receiver
        returns to search. The waiting frame is abandoned, and its chip stream
        never starts. Its estimate and header streams, if already offered,
-       complete as usual.
+       complete as usual. If the port has already read the draining stream to
+       its final beat, that stream is delivered whole, and the waiting stream
+       then starts, is found more than 8,128 chips behind and gives only its
+       abort beat. EVENTS[15:8] counts one overflow.
    * - A write to a configuration register while rst_n holds the core in
        reset
      - The register takes the value. The core loads it when it asks for the
@@ -518,11 +527,11 @@ running. hresetn is sampled on the rising edge of hclk.
        the cleared values.
      - The core starts to search, with the chip index from 0 and cleared
        status, on the reset values of the registers. It asks for the
-       configuration bundle and loads it if it has the valid bit, then sets
-       STATUS[8]. If CTRL[0] was written 0, the core searches until then. The
-       status registers show the cleared values within 60 ns. The first beat on
-       any dm port comes from a new frame. The ADC must hold valid low as given
-       under `ADC lanes`_.
+       configuration bundle and, if it has the valid bit, loads it within
+       60 ns and sets STATUS[8]. If CTRL[0] was written 0, the core searches
+       until then. The status registers show the cleared values within 60 ns.
+       The first beat on any dm port comes from a new frame. The ADC must hold
+       valid low as given under `ADC lanes`_.
    * - hresetn
      - The slave takes no transfer. The register file returns to its reset
        values. The core, the lanes and the demodulator streams go on

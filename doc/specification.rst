@@ -639,9 +639,11 @@ RS decoder
 The decoder forms the syndromes as the bytes arrive and then runs
 Berlekamp-Massey, a Chien search over the 33 positions and Forney. Its result
 is the 17 information bytes, the number of corrected bytes (0 to 8) and an
-uncorrectable flag. A word is uncorrectable when the locator has a degree above
-8, or when the number of roots that the Chien search finds among the 33
-positions differs from that degree. The bytes are then passed on as received.
+uncorrectable flag. The count is the degree of the locator, so it covers all 33
+bytes, parity bytes included. A word is uncorrectable when the locator has a
+degree above 8, or when the number of roots that the Chien search finds among
+the 33 positions differs from that degree. The bytes are then passed on as
+received, and the count is 0.
 
 Berlekamp-Massey takes three cycles for each of the 16 syndromes and eight more
 for the evaluator. A locator of degree above 8 flags the word at once.
