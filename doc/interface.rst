@@ -376,8 +376,10 @@ read-only registers are ignored, and bits not listed below read 0.
      - LOOP_CFG
      - RW
      - 0x101
-     - [3:0] LOOP_SHIFT, the loop gain 2\ :sup:`-(LOOP_SHIFT+2)` of the
-       measured offset (1/4 after reset), [8] frequency loop enable
+     - [3:0] LOOP_SHIFT, the loop gain 2\ :sup:`-(LOOP_SHIFT+1)` of the
+       measured offset from the third update on (1/4 after reset; the first
+       update takes all of it and the second half), [8] frequency loop
+       enable
    * - 0x010
      - STATUS
      - RO

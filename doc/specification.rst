@@ -318,14 +318,12 @@ In search, after the first 128 chips, the first chip n with m[n] at or above
 the threshold opens a peak window of 128 chips (n to n + 127), one whole
 repetition, so that it holds the strongest path whichever path crossed the
 threshold first. Its maximum, the earliest on ties, is the first peak
-p\ :sub:`0` with the value
-C\ :sub:`0` = Ca[p\ :sub:`0`]. For each next repetition k the window is 9 chips
-from p\ :sub:`k-1` + 124 to p\ :sub:`k-1` + 132. If its maximum reaches the
-threshold, p\ :sub:`k` is its position (earliest on ties) and
-C\ :sub:`k` = Ca[p\ :sub:`k`]. Otherwise the detector unlocks and search starts
-again on the chip after that window. When p\ :sub:`0` lies within the first
-four chips of the search window, the window of repetition 1 begins inside it,
-and only its chips after the search window count.
+p\ :sub:`0`. Each next repetition's peak is the single chip
+p\ :sub:`k` = p\ :sub:`k-1` + 128, the same path one repetition later, and
+C\ :sub:`k` = Ca[p\ :sub:`k`]. If m[p\ :sub:`k`] is below the threshold, the
+detector unlocks and frame control starts a new search. Because the peak
+never moves from one path to another, two paths a few chips apart, whose m
+change places as the loop turns their phases, cannot make the angle jump.
 
 m reads a correlation at 1 to 1.41 times its magnitude, depending on its phase,
 so the first peak is the path of the largest m, which is not always the
@@ -357,13 +355,15 @@ correlation of the older 64 chips of the window, before the newer half is
 subtracted). The peak position still comes from the whole correlation.
 `Angle from the first half`_ gives the reason.
 
-A CORDIC in vectoring mode gives the angle of each repetition's H\ :sub:`k`,
-and the detector keeps the angle of the previous one. The step
-theta\ :sub:`k` is the difference of the two, wrapped to 12 bits in units of
-2\ :sup:`-12` turn, which is the angle of H\ :sub:`k` conj(H\ :sub:`k-1`). If
-\|theta\ :sub:`k`\| exceeds a quarter turn (1024) and k >= 2, the sequence
-has been inverted and the SFD is found at T0 = p\ :sub:`k`. Otherwise the loop
-updates the frequency word if LOOP_CFG[8] is set.
+A CORDIC in vectoring mode gives the angle of each repetition's H\ :sub:`k`.
+Repetition 1 records its angle. The first window is left out because, when
+p\ :sub:`0` lies in the first SYNC repetition, a path later than the strongest
+has not yet filled its first half. From repetition 2 on, the step theta\ :sub:`k`
+is the angle of H\ :sub:`k` less the angle that the loop predicted for it,
+wrapped to 12 bits in units of 2\ :sup:`-12` turn. It is therefore the offset
+that the loop has not yet corrected. If \|theta\ :sub:`k`\| exceeds a quarter
+turn (1024) and k >= 3, the sequence has been inverted and the SFD is found at
+T0 = p\ :sub:`k`. Otherwise the loop updates the frequency word.
 
 The CORDIC starts from x = \|I\| + \|Q\| and y = \|I\| - \|Q\| (a quarter
 turn chosen by the sign of Q and iteration 0 in one step), then runs
@@ -372,17 +372,49 @@ angle constants round(atan(2\ :sup:`-i`) 2\ :sup:`16` / 2 pi) in units of
 2\ :sup:`-16` turn. The angle is kept to 12 bits. Its worst error against an
 exact arctangent is 3.1 units of 2\ :sup:`-12` turn.
 
+theta is measured over 128 chips, so 2 theta is the whole correction in units
+of 2\ :sup:`-20` turn per chip, the unit of fw. Each update adds a share of it:
+
+.. list-table:: Loop updates
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Repetition
+     - Increment d\ :sub:`k` of fw
+     - Share of the measured offset
+   * - 2
+     - 2 theta
+     - All of it
+   * - 3
+     - theta
+     - 1/2
+   * - 4 and later
+     - theta >>> LOOP_SHIFT
+     - 2\ :sup:`-(LOOP_SHIFT+1)`, 1/4 after reset
+
+With LOOP_CFG[8] low, every increment is 0 and fw stays 0. The receiver is
+locked (sync_locked) from repetition 2. From the SFD repetition on, the loop is
+frozen until the next search start.
+
+An update lands 25 chips after its peak (see the latency below), inside the
+first half of the next repetition, so the next step sees only part of it and
+the step after sees the rest. The loop therefore predicts the angle of the next
+first half as that of this one advanced over one repetition by
+
 ::
 
-   fw <- fw + (theta >>> LOOP_SHIFT)
+   a_k = (d_k - (d_k >>> 4) - (d_k >>> 5) + (d_(k-1) >>> 5) + (d_(k-1) >>> 7) + 1) >>> 1
 
-theta is measured over 128 chips, so 2 theta is the whole correction in units
-of 2\ :sup:`-20` turn per chip. The reset value LOOP_SHIFT = 1 removes a
-quarter of the measured offset at each repetition. Repetition 1 updates the
-loop too, and the receiver is locked (sync_locked) from repetition 2. From the
-SFD repetition on, the loop is frozen until the next search start. Because the
-step measures up to half a turn per repetition, offsets up to +-6.75 MHz at
-1.728 Gchip/s are measured without aliasing.
+units of 2\ :sup:`-12` turn, which is 0.906 of the new increment and 0.039 of the
+one before, the shares that an update 25 chips into a 64-chip half gives. With
+the step measured against that prediction, the first update removes the whole
+offset and the later ones only filter the noise, so eight SYNC repetitions are
+enough. Because the step is the uncorrected offset, the SFD rule does not see
+the offset itself, and frames are acquired at offsets up to the aliasing limit:
+in the reference model with one path and no noise, from -6.7 MHz to 6.7 MHz at
+Nsync 8 and 48, each with FREQ_WORD within 8 LSB of the offset. At 6.8 MHz and
+beyond, the first step aliases. The step measures up to half a turn per
+repetition, which is +-6.75 MHz at 1.728 Gchip/s.
 
 Angle from the first half
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,21 +431,12 @@ the last update that the loop makes, so nothing corrects it. A path that
 arrives later disturbs the first window instead, and the updates after it
 remove the error.
 
-With the angle of the whole window (release 1.1), the reference model leaves
-FREQ_WORD up to 102 LSB from the offset for a path of 0.9 at 27 chips before
-the strongest, and up to 90 LSB for 0.8 (table below). On the RTL of that
-release, frame 2 of the ``spread`` case (0.9 at 27 chips earlier, 1.5 MHz) ends
-96 LSB off, and its header is uncorrectable.
-
 The first half of the window ends 64 chips before the peak, so the SFD of any
 path up to 64 chips earlier never reaches it, and it repeats exactly from one
 SYNC repetition to the next. It has half the signal of the whole window, so its
-angle is noisier. The loop update lands 36 chips or less after the peak, which
-is inside the next repetition's first half. With the gain of 1/2 of release 1.1
-that makes the loop ring, so the update is theta rather than 2 theta shifted by
-LOOP_SHIFT, and the reset gain is 1/4. The SFD repetition is found from the
-same half: its first half holds the first 64 SFD chips of the strongest path
-and of every path up to 64 chips earlier.
+angle is noisier. The SFD repetition is found from the same half: its first
+half holds the first 64 SFD chips of the strongest path and of every path up to
+64 chips earlier.
 
 Frequency accuracy
 ~~~~~~~~~~~~~~~~~~
@@ -428,31 +451,48 @@ therefore requires \|fw - f\| <= 32 LSB at the SFD, where f is the offset in
 units of 2\ :sup:`-20` turn per chip.
 
 The loop's quantization takes part of that. theta has a unit of 2 LSB of
-measured offset and the update truncates theta >>> 1, so the loop leaves a
-residual under 4 LSB alone. The CORDIC's error of up to 3.1 units is 6 LSB of
-measured offset, of which the last update applies a quarter. Together this is
-up to 8 LSB that the reference model, with an exact arctangent, does not show.
-The testbench therefore allows 24 LSB (32 less 8) between FREQ_WORD and the
-offset of each frame.
+measured offset and the later updates truncate theta >>> 1, so the loop leaves
+a residual under 4 LSB alone. The CORDIC's error of up to 3.1 units is 6 LSB of
+measured offset, which the first update applies whole and the updates after it
+reduce. Together this is up to 8 LSB that the reference model, with an exact
+arctangent, does not show. The testbench therefore allows 24 LSB (32 less 8)
+between FREQ_WORD and the offset of each frame.
 
-The accuracy holds over this channel set: one path and a second of up to 0.9 of
-its amplitude, 1 to 31 chips before or after it, offsets from -1 MHz to 2 MHz,
-at a peak component of 20 LSB with no noise or with noise of rms 1.5 LSB per
-rail. The reference model was swept over the set, 5,456 frames for each loop
-(``model/frequency_sweep.py``, tables in the run records). The worst error is:
+The accuracy is given over this channel set: one path and a second of up to 0.9
+of its amplitude, 1 to 31 chips before or after it, each path at a random
+carrier phase, offsets from -1 MHz to 2 MHz, at a peak component of 20 LSB with
+no noise or with noise of rms 1.5 LSB per rail, and Nsync of 8 and 12. The
+reference model was swept over the set, 10,912 frames
+(``model/frequency_sweep.py``, tables in the run records). Every frame was
+found at its SFD. The worst error is:
 
 .. list-table:: Worst \|FREQ_WORD - offset\| of the reference model over the channel set, LSB
    :header-rows: 1
 
-   * - Loop
+   * - Nsync
      - No noise
      - Noise rms 1.5
-   * - Release 1.1 (whole window, gain 1/2)
-     - 102 (0.9 at 27 chips earlier)
-     - 109 (0.9 at 27 chips earlier)
-   * - Release 1.2 (first half, gain 1/4)
-     - 14 (0.9 at 13 chips later)
-     - 21 (0.9 at 28 chips later)
+   * - 8
+     - 14 (0.8 at 24 chips earlier)
+     - 27 (0.9 at 15 chips earlier)
+   * - 12
+     - 15 (0.8 at 23 chips earlier)
+     - 22 (0.9 at 27 chips earlier)
+
+Without noise the loop meets the bench's 24 LSB everywhere. With noise it
+follows the last updates' noise, and at Nsync 8 the worst frames of the sweep
+lie beyond 24 LSB. A frame at the required 32 LSB is not yet at risk, because
+the header decodes without a bit error up to 40 LSB, but the margin for noisy
+frames with a short SYNC is small.
+
+A frame is found with this accuracy when at least eight of its SYNC
+repetitions end after the first 128 chips of the search. With three to seven
+such repetitions it is still found at its SFD, with the larger error that fewer
+updates leave (10 LSB at 2 MHz with three, on one clean path in the reference
+model). With two or fewer it is missed. This matters for a frame that follows
+another closely: after a frame with L = 0 the search starts when the header is
+decoded, and a SYNC that follows at once then loses its repetitions up to that
+point and the 128 chips after it.
 
 At the SFD the detector gives sfd_found (one cycle), sfd_index = T0 and
 stream_phase, the value of acc for chip T0 + 1 - 32, which is the phase of chip
@@ -462,8 +502,14 @@ stream is derotated with one frequency word.
 The loop is stable only if the path from the derotator input through the
 correlator and the detector back to the NCO takes at most 18 core cycles beyond
 the span of the sequence. The count runs from the cycle in which the peak chip
-p\ :sub:`k` enters the derotator to the cycle in which fw holds the new value.
-An immediate assertion in the RTL checks the bound on every update.
+p\ :sub:`k` enters the derotator to the cycle in which fw holds the new value,
+and counts only the cycles in which a pair enters the derotator. A cycle
+without a pair does not move the update by a chip, and the place of the update
+in chips is what the loop's stability and the prediction above depend on. An
+immediate assertion in the RTL checks the bound on every update. With a pair in
+every cycle the count is 16. At the rated lane clock, where about one core cycle
+in five has no pair, it is 13 or 14, and the update lands about 25 chips after
+the peak.
 
 .. list-table:: Frequency loop latency
    :header-rows: 1
@@ -477,7 +523,7 @@ An immediate assertion in the RTL checks the bound on every update.
      - 3
    * - Correlator adder stages
      - 3
-   * - Magnitude with the first CORDIC step, window candidate, window maximum
+   * - Magnitude with the first CORDIC step, peak check, CORDIC load
      - 3
    * - CORDIC iterations 1 to 9 (two a cycle) and the angle step
      - 5
@@ -486,9 +532,9 @@ An immediate assertion in the RTL checks the bound on every update.
    * - Total (limit 18)
      - 16
 
-The CORDIC runs on every window candidate, and a tag keeps the angle of the one
-that became the peak, so the SFD decision and the loop update follow the
-window's end with no added cycle. The arctangent does two CORDIC
+The CORDIC runs on every candidate of the search window, and a tag keeps the
+angle of the one that became the peak. From repetition 1 on, the peak's chip is
+the only candidate. The arctangent does two CORDIC
 iterations a cycle, because three do not fit one cycle at SS without SLVT
 cells.
 
@@ -704,9 +750,11 @@ Frame control
      - Correctable header with L > 0
      - Last payload chip written
 
-A search start clears acc and fw and restarts the detector. It happens when
-reset is released, when CTRL[0] is set, at frame end, on unlock and on an
-overflow. corr_hold is high from est_done until the frame ends. A correctable
+A search start clears acc and fw and restarts the detector, which then ignores
+its first 128 chips. It happens when reset is released, when CTRL[0] is set, at
+frame end, on an overflow and on every unlock, in SEARCH as in LOCKED. The
+first SEARCH cycle after a search start never takes the detector's lock, which
+clears a cycle later, for a new one. corr_hold is high from est_done until the frame ends. A correctable
 header with L > 0 leads to PAYLOAD, which lasts until the chip with the index
 T0 + 1 - 32 + 18,944 + 64 L + 127 has been written. An uncorrectable header, L = 0
 or an overflow ends the frame at once. The chip port may still be draining when

@@ -168,24 +168,37 @@ def cordic_angle(value):
     return int(round(math.atan2(value.imag, value.real) / (2 * math.pi) * 4096))
 
 
-def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True, latency=36):
+def predicted_advance(increment, previous):
+    """Angle advance over a repetition that the loop expects, in units of 2^-12 turn.
+
+    The update lands 25 chips into the next repetition's first half, so the next step sees 0.906 of
+    the new increment and the step after it the rest.
+    """
+    advance = increment - (increment >> 4) - (increment >> 5) + (previous >> 5) + (previous >> 7) + 1
+    return advance >> 1
+
+
+def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True, latency=25):
     """Run the sync search on valid chips from start until an SFD.
 
     Returns (T0, fw, stream_phase) or None.  acc and fw are 0 at chip start.
-    A loop update takes effect at the first 16-chip block after its peak
-    plus latency chips, so it is always within 64 chips of the peak.
+    A loop update takes effect latency chips after its peak, at the next pair.
     """
     stop = len(i) if stop is None else stop
-    block = 16
+    block = 2
     acc = 0
     fw = 0
     pending = []
     phase_of = {}
     history_i = np.zeros(0, dtype=np.int64)
     history_q = np.zeros(0, dtype=np.int64)
-    peaks = []
     window = None
     best = None
+    peak = None
+    repetition = 0
+    predicted = 0
+    increment = 0
+    previous = 0
     position = start
     while position < stop:
         count = min(block, stop - position)
@@ -196,7 +209,7 @@ def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True
                 fw = value
                 pending.remove((due, value))
 
-        # Derotate one block
+        # Derotate one pair
         phases = chip_phases(count + 1, acc, fw)
         phase_of.update(zip(range(position, position + count), phases[:count].tolist()))
         acc = int(phases[count])
@@ -216,44 +229,56 @@ def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True
         half_i = correlate(history_i[:len(history_i) - 64], A128[:64])
         half_q = correlate(history_q[:len(history_q) - 64], A128[:64])
 
-        # Step the peak windows chip by chip
         for k in range(len(corr_i)):
             n = first + k
             if n < start + 128:
                 continue
             value = complex(half_i[k], half_q[k])
             magnitude = abs(corr_i[k]) + abs(corr_q[k])
-            if window is None:
-                if peaks or magnitude < thresh:
-                    continue
-                window = (n, n + 127)
-            if n < window[0]:
-                continue
-            if best is None or magnitude > best[0]:
-                best = (magnitude, n, value)
-            if n < window[1]:
+
+            # Search window of one repetition from the first chip at the threshold
+            if peak is None:
+                if window is None:
+                    if magnitude < thresh:
+                        continue
+                    window = n + 127
+                if best is None or magnitude > best[0]:
+                    best = (magnitude, n)
+                if n == window:
+                    peak = best[1]
                 continue
 
-            # Close the window
-            window = None
-            found, best = best, None
-            if found[0] < thresh:
-                peaks = []
+            # Each next repetition's peak lies exactly 128 chips after the last
+            if n != peak + 128:
                 continue
-            peaks.append(found)
-            rank = len(peaks) - 1
-            window = (found[1] + 124, found[1] + 132)
-            if rank == 0:
+            peak = n
+            if magnitude < thresh:
+                # Unlock: a new search clears acc and fw and ignores its first 128 chips
+                return search(i, q, start=n + latency, stop=stop, thresh=thresh, loop_shift=loop_shift,
+                              loop_enable=loop_enable, latency=latency)
+            repetition += 1
+            angle = cordic_angle(value)
+            if repetition == 1:
+                predicted = angle
                 continue
-            # Angle step between repetitions, wrapped to 12 bits; more than a
-            # quarter turn after the second repetition is the SFD
-            theta = (cordic_angle(found[2]) - cordic_angle(peaks[-2][2]) + 2048) % 4096 - 2048
-            if abs(theta) > 1024 and rank >= 2:
-                t0 = found[1]
-                return t0, fw, phase_of[t0 + 1 - PRE]
+
+            # Step against the predicted angle, wrapped to 12 bits. From repetition 3 on, more than a
+            # quarter turn is the SFD.
+            theta = (angle - predicted + 2048) % 4096 - 2048
+            if abs(theta) > 1024 and repetition >= 3:
+                return n, fw, phase_of[n + 1 - PRE]
+            previous = increment
+            if not loop_enable:
+                increment = 0
+            elif repetition == 2:
+                increment = 2 * theta
+            elif repetition == 3:
+                increment = theta
+            else:
+                increment = theta >> loop_shift
+            predicted = (angle + predicted_advance(increment, previous)) % 4096
             if loop_enable:
-                update = int(signed(fw + (theta >> loop_shift), 20))
-                pending.append((found[1] + latency, update))
+                pending.append((n + latency, int(signed(fw + increment, 20))))
     return None
 
 

@@ -203,6 +203,7 @@ module cmsrx #(
   logic [14:0] corr_b1_i;
   logic [14:0] corr_b1_q;
   logic        sync_locked;
+  logic        sync_lost;
   logic        sfd_found;
   logic [15:0] sfd_index;
   logic [19:0] freq_word;
@@ -239,6 +240,7 @@ module cmsrx #(
     .corr_b1_i       (corr_b1_i),
     .corr_b1_q       (corr_b1_q),
     .sync_locked     (sync_locked),
+    .sync_lost       (sync_lost),
     .sfd_found       (sfd_found),
     .sfd_index       (sfd_index),
     .freq_word       (freq_word),
@@ -406,6 +408,7 @@ module cmsrx #(
     .derot_valid        (derot_valid),
     .derot_index        (derot_index),
     .sync_locked        (sync_locked),
+    .sync_lost          (sync_lost),
     .sfd_found          (sfd_found),
     .sfd_index          (sfd_index),
     .freq_word          (freq_word),

@@ -13,6 +13,7 @@ module cmsrx_control (
   input  logic         derot_valid,
   input  logic [15:0]  derot_index,
   input  logic         sync_locked,
+  input  logic         sync_lost,
   input  logic         sfd_found,
   input  logic [15:0]  sfd_index,
   input  logic [19:0]  freq_word,
@@ -123,9 +124,10 @@ module cmsrx_control (
     end else begin
       case (state)
         SEARCH: begin
+          // The detector clears sync_locked a cycle after a search start
           if (sfd_accept)
             state_next = CES;
-          else if (sync_locked)
+          else if (sync_locked && !search_start)
             state_next = LOCKED;
         end
         LOCKED: begin
@@ -176,7 +178,7 @@ module cmsrx_control (
       rake_pending <= 1'b0;
     end else begin
       state <= state_next;
-      search_start <= frame_end || (state == IDLE && cfg_enable);
+      search_start <= frame_end || (state == IDLE && cfg_enable) || (state == SEARCH && sync_lost);
       corr_hold <= state_next == IDLE || state_next == HEADER || state_next == PAYLOAD;
       frame_abort <= abort_now;
       stream_start <= state == CES && state_next == HEADER;

@@ -28,10 +28,13 @@ module sync_detector (
   output logic               angle_clear,
   output logic               angle_record,
   output logic               loop_update,
+  output logic               loop_first,
+  output logic               loop_second,
   output logic               sfd_decision,
   output logic [15:0]        peak_index,
   output logic               loop_frozen,
-  output logic               sync_locked
+  output logic               sync_locked,
+  output logic               sync_lost
 );
 
   typedef enum logic [2:0] {
@@ -43,19 +46,12 @@ module sync_detector (
   } mode_t;
 
   localparam logic [15:0] SEARCH_LAST = 16'd127;
-  localparam logic [15:0] TRACK_FIRST = 16'd124;
-  localparam logic [15:0] TRACK_LAST = 16'd132;
+  localparam logic [15:0] REPEAT = 16'd128;
 
   mode_t       mode;
   logic [6:0]  settle;
-  logic        window_hit;
-  logic        window_search;
-  logic        window_fresh;
   logic [15:0] window_end;
-  logic [1:0]  quiet;
-  logic [15:0] next_start;
-  logic [15:0] start_lead;
-  logic        just_closed;
+  logic [15:0] next_peak;
 
   // Stage A: magnitude, first CORDIC step and window flags
   logic               a_valid;
@@ -67,20 +63,18 @@ module sync_detector (
   logic signed [15:0] a_difference [2];
   logic               a_upper      [2];
   logic               a_below      [2];
-  logic               a_start      [2];
+  logic               a_next       [2];
   logic               a_end        [2];
-  logic               a_passed;
-  logic               a_start_stale;
+  logic               a_next_stale;
   logic               a_end_stale;
 
   // Stage B: the pair's candidate and window events
   logic               b_valid;
   logic               b_restart;
   logic               b_open;
-  logic               b_fail;
-  logic               b_close;
-  logic               b_provisional;
   logic               b_candidate;
+  logic               b_found;
+  logic               b_missed;
   logic [15:0]        b_magnitude;
   logic [15:0]        b_index;
   logic [7:0]         b_stamp;
@@ -91,34 +85,26 @@ module sync_detector (
   logic [2:0]  age;
   logic        pending;
   logic [1:0]  repetition;
-  logic        done;
   logic        take_last;
-  logic        cancelled;
+  logic        peak_found;
+  logic        peak_missed;
 
   logic        above [2];
   logic [15:0] spread [2];
-  logic        start_hit [2];
+  logic        next_hit [2];
   logic        end_hit [2];
-  logic        passed;
   logic        first_beats;
   logic        member [2];
   logic        pick_second;
   logic        candidate;
   logic        open;
-  logic        fail;
-  logic        close;
-  logic        provisional;
-  logic        hit_next;
-  logic        search_next;
-  logic        fresh_next;
+  logic        found;
+  logic        missed;
   mode_t       mode_next;
   logic        restart_taken;
   logic        end_write;
   logic [15:0] end_next;
   logic        take_window;
-  logic        discard;
-  logic        cancel;
-  logic        rearm;
   logic        apply;
   logic        wide_angle;
   logic        sfd_now;
@@ -149,8 +135,7 @@ module sync_detector (
   assign half_q[1] = {corr_h1_q[13], corr_h1_q};
 
   // Register stage A
-  assign next_start = peak_index + TRACK_FIRST;
-  assign start_lead = window_end - next_start;
+  assign next_peak = peak_index + REPEAT;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -172,37 +157,31 @@ module sync_detector (
       a_upper[chip] <= !half_q[chip][14];
       a_below[chip] <= half_q[chip][14] ? half_i[chip][14] : (half_i[chip] != '0 && !half_i[chip][14]);
     end
-    // Pairs start on even chips, so the window edges are matched on the pair index
-    a_start[0] <= corr_index[15:1] == next_start[15:1] && !next_start[0];
-    a_start[1] <= corr_index[15:1] == next_start[15:1] && next_start[0];
+    // Pairs start on even chips, so the peak and window positions are matched on the pair index
+    a_next[0] <= corr_index[15:1] == next_peak[15:1] && !next_peak[0];
+    a_next[1] <= corr_index[15:1] == next_peak[15:1] && next_peak[0];
     a_end[0] <= corr_index[15:1] == window_end[15:1] && !window_end[0];
     a_end[1] <= corr_index[15:1] == window_end[15:1] && window_end[0];
-    a_passed <= !start_lead[15];
     // Flags formed in the cycle their reference changes are ignored
-    a_start_stale <= take;
+    a_next_stale <= take;
     a_end_stale <= end_write;
   end
 
-  // Place both chips in the window and pick the pair's candidate
+  // Place both chips in the search window or on the next peak position
   always_comb begin
     for (int chip = 0; chip < 2; chip++) begin
       above[chip] = a_magnitude[chip] >= cfg_sync_thresh;
-      start_hit[chip] = a_start[chip] && !a_start_stale && quiet == 2'd0;
+      next_hit[chip] = a_next[chip] && !a_next_stale;
       end_hit[chip] = a_end[chip] && !a_end_stale;
       spread[chip] = a_difference[chip][15] ? -a_difference[chip] : a_difference[chip];
     end
-    passed = a_passed && !a_start_stale && quiet == 2'd0;
     first_beats = a_magnitude[0] > best_magnitude;
 
     member[0] = 1'b0;
     member[1] = 1'b0;
     open = 1'b0;
-    fail = 1'b0;
-    close = 1'b0;
-    provisional = 1'b0;
-    hit_next = window_hit;
-    search_next = window_search;
-    fresh_next = 1'b0;
+    found = 1'b0;
+    missed = 1'b0;
     mode_next = mode;
     end_write = 1'b0;
     end_next = a_index + SEARCH_LAST;
@@ -217,73 +196,33 @@ module sync_detector (
             open = 1'b1;
             member[0] = above[0];
             member[1] = 1'b1;
-            hit_next = 1'b1;
-            search_next = 1'b1;
             mode_next = OPEN;
             end_write = 1'b1;
             end_next = above[0] ? a_index + SEARCH_LAST : a_index + SEARCH_LAST + 16'd1;
           end
         end
 
-        ARMED: begin
-          if (start_hit[0] || start_hit[1]) begin
-            open = 1'b1;
-            member[0] = start_hit[0];
-            member[1] = 1'b1;
-            hit_next = (start_hit[0] && above[0]) || above[1];
-            provisional = just_closed;
-            search_next = 1'b0;
-            mode_next = OPEN;
-            end_write = 1'b1;
-            end_next = peak_index + TRACK_LAST;
+        OPEN: begin
+          member[0] = 1'b1;
+          member[1] = !end_hit[0];
+          if (end_hit[0] || end_hit[1]) begin
+            mode_next = ARMED;
+            // A peak on the window's first chip puts repetition 1 on the chip after its last
+            if (end_hit[0] && next_hit[1] && !first_beats) begin
+              member[0] = 1'b0;
+              member[1] = 1'b1;
+              found = above[1];
+              missed = !above[1];
+            end
           end
         end
 
-        OPEN: begin
-          // The first pair of a window that began before this pair opens it
-          open = window_fresh;
-          provisional = window_fresh;
-          member[0] = 1'b1;
-          member[1] = !end_hit[0];
-          hit_next = (window_hit && !window_fresh) || above[0] || (above[1] && !end_hit[0]);
-          if (end_hit[0] || end_hit[1]) begin
-            if (hit_next) begin
-              close = 1'b1;
-              mode_next = ARMED;
-              search_next = 1'b0;
-              // The next window can begin before the search window has ended
-              if (window_search && (passed || (end_hit[0] && start_hit[1]))) begin
-                if (end_hit[1]) begin
-                  mode_next = OPEN;
-                  fresh_next = 1'b1;
-                  end_write = 1'b1;
-                  end_next = peak_index + TRACK_LAST;
-                end else if (!first_beats) begin
-                  open = 1'b1;
-                  provisional = 1'b1;
-                  member[0] = 1'b0;
-                  member[1] = 1'b1;
-                  hit_next = above[1];
-                  mode_next = OPEN;
-                  end_write = 1'b1;
-                  end_next = peak_index + TRACK_LAST;
-                end
-              end
-            end else if (end_hit[0] && above[1]) begin
-              // Open a search window on the chip just after the failed one
-              fail = 1'b1;
-              open = 1'b1;
-              member[0] = 1'b0;
-              hit_next = 1'b1;
-              search_next = 1'b1;
-              mode_next = OPEN;
-              end_write = 1'b1;
-              end_next = a_index + SEARCH_LAST + 16'd1;
-            end else begin
-              fail = 1'b1;
-              search_next = 1'b0;
-              mode_next = SEARCH;
-            end
+        ARMED: begin
+          if (next_hit[0] || next_hit[1]) begin
+            member[0] = next_hit[0];
+            member[1] = next_hit[1];
+            found = next_hit[0] ? above[0] : above[1];
+            missed = !found;
           end
         end
 
@@ -293,48 +232,30 @@ module sync_detector (
     end
 
     pick_second = member[1] && (!member[0] || a_magnitude[1] > a_magnitude[0]);
-    candidate = member[0] || member[1];
+    candidate = (member[0] || member[1]) && !found && !missed;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || search_start) begin
       mode <= IGNORE;
       settle <= '0;
-      window_hit <= 1'b0;
-      window_search <= 1'b0;
-      window_fresh <= 1'b0;
-      just_closed <= 1'b0;
-      quiet <= '0;
       b_valid <= 1'b0;
     end else begin
       b_valid <= a_valid;
-      window_hit <= hit_next;
-      window_search <= search_next;
-      if (a_valid || restart_taken) begin
-        window_fresh <= fresh_next;
-        just_closed <= close;
-      end
 
       if (restart_taken)
         settle <= 7'd1;
       else if (a_valid && !settle[6])
         settle <= settle + 7'd1;
 
-      // The SFD outranks a restart, a restart outranks a cancelled window
+      // The SFD outranks a restart. A repetition below the threshold unlocks, and frame control
+      // then starts a new search.
       if (apply && sfd_now)
         mode <= DONE;
-      else if (restart_taken)
+      else if (peak_missed)
+        mode <= IGNORE;
+      else
         mode <= mode_next;
-      else if (rearm) begin
-        mode <= ARMED;
-        window_fresh <= 1'b0;
-      end else
-        mode <= mode_next;
-
-      if (rearm)
-        quiet <= 2'd2;
-      else if (quiet != 2'd0)
-        quiet <= quiet - 2'd1;
 
       if (end_write)
         window_end <= end_next;
@@ -344,10 +265,9 @@ module sync_detector (
   always_ff @(posedge clk) begin
     b_restart <= restart_taken;
     b_open <= open;
-    b_fail <= fail;
-    b_close <= close;
-    b_provisional <= provisional;
     b_candidate <= candidate;
+    b_found <= found;
+    b_missed <= missed;
     b_magnitude <= a_magnitude[pick_second];
     b_index <= {a_index[15:1], pick_second};
     b_stamp <= a_stamp;
@@ -358,14 +278,13 @@ module sync_detector (
     candidate_negative <= a_below[pick_second] ^ a_difference[pick_second][15];
   end
 
-  // Drop a window that was begun on a peak that a later chip of the search window replaced
-  assign take_window = b_valid && b_candidate && !b_open && b_magnitude > best_magnitude;
-  assign cancel = b_valid && b_close && (take_last || take_window);
-  assign discard = b_valid && b_provisional && (take_last || cancelled);
-  assign rearm = cancel || discard;
+  // Drop a repetition placed on a peak that the pair before replaced in the search window
+  assign peak_found = b_valid && b_found && !take_last;
+  assign peak_missed = b_valid && b_missed && !take_last;
 
-  // Keep the earliest maximum of the window
-  assign take = take_window || (b_valid && b_open && !discard);
+  // Keep the earliest maximum of the search window, then each repetition's peak
+  assign take_window = b_valid && b_candidate && !b_open && b_magnitude > best_magnitude;
+  assign take = take_window || (b_valid && b_open) || peak_found;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -375,13 +294,15 @@ module sync_detector (
     end
   end
 
-  // Act once the angle of the held peak has left the CORDIC
-  assign apply = age >= 3'd5 && (pending || (b_valid && b_close && !take_window));
+  // Act once the angle of the peak has left the CORDIC
+  assign apply = pending && age >= 3'd5;
   assign wide_angle = theta > 12'sd1024 || theta < -12'sd1024;
-  assign sfd_now = repetition == 2'd2 && wide_angle;
-  assign angle_clear = restart_taken || fail;
+  assign sfd_now = repetition[1] && wide_angle;
+  assign angle_clear = restart_taken;
   assign angle_record = apply && repetition == 2'd0;
   assign loop_update = apply && repetition != 2'd0 && !sfd_now;
+  assign loop_first = repetition == 2'd1;
+  assign loop_second = repetition == 2'd2;
   assign sfd_decision = apply && sfd_now;
 
   always_ff @(posedge clk) begin
@@ -389,14 +310,13 @@ module sync_detector (
       age <= '0;
       pending <= 1'b0;
       repetition <= 2'd0;
-      done <= 1'b0;
       sync_locked <= 1'b0;
+      sync_lost <= 1'b0;
       loop_frozen <= 1'b0;
       take_last <= 1'b0;
-      cancelled <= 1'b0;
     end else begin
+      sync_lost <= peak_missed;
       take_last <= take;
-      cancelled <= cancel;
 
       if (take)
         age <= '0;
@@ -405,28 +325,28 @@ module sync_detector (
 
       if (apply) begin
         pending <= 1'b0;
-        repetition <= (repetition == 2'd0) ? 2'd1 : 2'd2;
-        if (repetition == 2'd2)
+        if (repetition != 2'd3)
+          repetition <= repetition + 2'd1;
+        if (repetition == 2'd1)
           sync_locked <= 1'b1;
-        if (sfd_now) begin
-          done <= 1'b1;
+        if (sfd_now)
           loop_frozen <= 1'b1;
-        end
-      end else if (b_valid && !done && (b_restart || b_fail)) begin
+      end else if ((b_valid && b_restart) || peak_missed) begin
         pending <= 1'b0;
         repetition <= 2'd0;
         sync_locked <= 1'b0;
-      end else if (b_valid && b_close) begin
+      end else if (peak_found) begin
         pending <= 1'b1;
       end
     end
   end
 
-  // Check the loop latency from the peak chip at the derotator input to the new frequency word
+  // Check the loop latency from the peak chip at the derotator input to the new frequency word.
+  // The stamps count pairs, not cycles, so a pause of the lanes adds nothing.
   always_ff @(posedge clk) begin
     if (rst_n && !search_start && loop_update) begin
       assert (8'(cycle - best_stamp + 8'd1) <= 8'd18)
-        else $error("frequency loop latency %0d cycles exceeds 18", 8'(cycle - best_stamp + 8'd1));
+        else $error("frequency loop latency %0d pairs exceeds 18", 8'(cycle - best_stamp + 8'd1));
     end
   end
 

@@ -31,6 +31,7 @@ module sync_frontend (
   output logic [14:0] corr_b1_i,
   output logic [14:0] corr_b1_q,
   output logic        sync_locked,
+  output logic        sync_lost,
   output logic        sfd_found,
   output logic [15:0] sfd_index,
   output logic [19:0] freq_word,
@@ -65,16 +66,18 @@ module sync_frontend (
   logic               angle_clear;
   logic               angle_record;
   logic               loop_update;
+  logic               loop_first;
+  logic               loop_second;
   logic               sfd_decision;
   logic [15:0]        peak_index;
   logic               loop_frozen;
   logic               loop_clock;
 
-  // Count cycles for the latency stamp
+  // Count pairs for the latency stamp
   always_ff @(posedge clk) begin
     if (!rst_n)
       cycle <= '0;
-    else
+    else if (pair_valid)
       cycle <= cycle + 8'd1;
   end
 
@@ -190,10 +193,13 @@ module sync_frontend (
     .angle_clear        (angle_clear),
     .angle_record       (angle_record),
     .loop_update        (loop_update),
+    .loop_first         (loop_first),
+    .loop_second        (loop_second),
     .sfd_decision       (sfd_decision),
     .peak_index         (peak_index),
     .loop_frozen        (loop_frozen),
-    .sync_locked        (sync_locked)
+    .sync_locked        (sync_locked),
+    .sync_lost          (sync_lost)
   );
 
   // Stop the loop clock from the SFD until the next search
@@ -223,6 +229,8 @@ module sync_frontend (
     .angle_clear     (angle_clear),
     .angle_record    (angle_record),
     .loop_update     (loop_update),
+    .loop_first      (loop_first),
+    .loop_second     (loop_second),
     .cfg_loop_enable (cfg_loop_enable),
     .cfg_loop_shift  (cfg_loop_shift),
     .theta           (theta),
