@@ -38,6 +38,18 @@ bench: build/bench/Vcmsrx_tb
 	  else echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|%Error|FAIL' build/bench/$$run.log)"; fail=$$((fail+1)); fi; \
 	done; echo "$$(( $(words $(RUNS)) - fail )) passed, $$fail failed"; test $$fail -eq 0
 
+# Bench runs beyond the sign-off's twelve
+REPAIR_RUNS := throughput adc_pause short_sync close_paths status_trace loop_pause early_unlock queued_estimates
+
+.PHONY: bench-repairs
+bench-repairs: build/bench/Vcmsrx_tb
+	@fail=0; for run in $(REPAIR_RUNS); do \
+	  echo "bench run $$run"; \
+	  build/bench/Vcmsrx_tb +test=$$run +period_ns=0.9411 > build/bench/$$run.log 2>&1; \
+	  if grep -v '^- ' build/bench/$$run.log | tail -1 | grep -q '^BENCH PASS'; then echo "  passed"; \
+	  else echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|%Error|FAIL' build/bench/$$run.log)"; fail=$$((fail+1)); fi; \
+	done; echo "$$(( $(words $(REPAIR_RUNS)) - fail )) passed, $$fail failed"; test $$fail -eq 0
+
 # The frequency loop on the RTL over chosen two-path channels (runs/frequency_sweep.rst): the taps that
 # showed the release 1.1 fault, and the worst tap of every row of the model's release 1.2 table
 LOOP_RTL_CHANNELS = --channel 0.8:-11 --channel 0.8:-13 --channel 0.8:-15 --sweep-table runs/frequency_sweep.rst
@@ -57,6 +69,19 @@ lint:
 
 signoff-function:
 	$(SIGNOFF) run signoff/cmsrx.toml --only lock,design,bench,mutants
+
+# The status bundle crossing alone, under Icarus Verilog for its four-state starts
+STATUS_SYNC_FILES := tb/regs_status_sync_tb.sv rtl/regs_status_sync.sv rtl/reset_sync.sv rtl/synchronizer.sv \
+  rtl/regs_file.sv rtl/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: check-status-sync
+check-status-sync:
+	mkdir -p build/status_sync
+	iverilog -g2012 -s regs_status_sync_tb -o build/status_sync/regs_status_sync_tb.vvp $(STATUS_SYNC_FILES) \
+	  > build/status_sync/build.log 2>&1 || { cat build/status_sync/build.log; exit 1; }
+	timeout 1800 vvp -n build/status_sync/regs_status_sync_tb.vvp +seed=1 2>&1 | tee build/status_sync/run.log
+	@tail -1 build/status_sync/run.log | grep -q '^BENCH PASS' \
+	  || { echo "check-status-sync: FAIL, $$(tail -1 build/status_sync/run.log)"; exit 1; }
 
 -include flow/flow.mk
 -include flow/views.mk

@@ -34,6 +34,16 @@ echo "ci: regenerating the test cases"
 make --no-print-directory check-cases > build/check_cases.log 2>&1
 record "test cases up to date" $?
 
+echo "ci: bench runs beyond the sign-off"
+make --no-print-directory bench-repairs > build/bench_repairs.log 2>&1
+record "bench runs beyond the sign-off" $?
+tail -1 build/bench_repairs.log
+
+echo "ci: status bundle crossing"
+make --no-print-directory check-status-sync > build/check_status_sync.log 2>&1
+record "status bundle crossing" $?
+tail -2 build/check_status_sync.log
+
 # Run the flow through global placement
 echo "ci: flow through global placement"
 make --no-print-directory flow-gp FLOW_CORES=6 > build/flow_gp.log 2>&1
