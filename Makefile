@@ -51,7 +51,7 @@ bench-repairs: build/bench/Vcmsrx_tb
 	done; echo "$$(( $(words $(REPAIR_RUNS)) - fail )) passed, $$fail failed"; test $$fail -eq 0
 
 # The frequency loop on the RTL over chosen two-path channels (runs/frequency_sweep.rst): the taps that
-# showed the release 1.1 fault, and the worst tap of every row of the model's release 1.2 table
+# showed the release 1.1 fault, and the worst tap of every row of the model's release 1.4 table at its Nsync
 LOOP_RTL_CHANNELS = --channel 0.8:-11 --channel 0.8:-13 --channel 0.8:-15 --sweep-table runs/frequency_sweep.rst
 loop-rtl: build/bench/Vcmsrx_tb
 	mkdir -p build/loop_rtl
