@@ -274,6 +274,12 @@ follows them. Chips that were read from the buffer but had not reached the
 output stage are discarded. The overflow is counted in
 EVENTS[15:8] and the receiver returns to search.
 
+The chip streams keep the order of the frames, one for each frame that
+reaches its header. A stream that cannot be read while it waits behind another
+gives an abort beat alone (see `Where requests meet`_). The port holds up to
+255 such abort beats. A frame beyond that gives no chip stream, which can
+happen only after EVENTS[15:8] has stopped at 255.
+
 Estimate stream
 ---------------
 
@@ -300,7 +306,10 @@ beat 63.
 The port reads the estimate from a macro that the next frame overwrites from
 its second CES window on. If the port has not read the whole estimate from the
 macro when that window starts, the stream is aborted as above, and the drop is
-counted in EVENTS[23:16].
+counted in EVENTS[23:16]. The streams keep the order of the frames, one for
+each frame. The port holds up to 255 abort beats that wait behind other
+streams. A drop beyond that is counted but gives no beat, which can happen only
+after EVENTS[23:16] has stopped at 255.
 
 Header stream
 -------------
@@ -476,9 +485,10 @@ Where requests meet
      - The estimate port goes on during the first CES window. If the port has
        not read the whole estimate from the macro when the second window
        starts, the beats already in the port's output stage (at most three)
-       are delivered and an abort beat follows. EVENTS[23:16] counts the
-       drop. An estimate read whole ends with its last beat as usual. The new
-       estimate follows after its own est_done.
+       are delivered and an abort beat follows. An estimate whose stream has
+       not started by then gives an abort beat alone, after the streams before
+       it. EVENTS[23:16] counts each drop. An estimate read whole ends with its
+       last beat as usual. The new estimate follows after its own est_done.
    * - A header decoded while the previous header is not fully taken
      - The new header is dropped, and EVENTS[31:24] counts it. The beats of the
        previous header continue unchanged. HDR_STATUS describes the new
@@ -489,12 +499,14 @@ Where requests meet
    * - An overflow while a stream waits behind the previous one
      - The write index is measured against the stream that is draining. That
        stream is aborted, EVENTS[15:8] counts the overflow and the receiver
-       returns to search. The waiting frame is abandoned, and its chip stream
-       never starts. Its estimate and header streams, if already offered,
-       complete as usual. If the port has already read the draining stream to
-       its final beat, that stream is delivered whole, and the waiting stream
-       then starts, is found more than 8,128 chips behind and gives only its
-       abort beat. EVENTS[15:8] counts one overflow.
+       returns to search, which drops the waiting frame. Its chip stream gives
+       only an abort beat, after that of the draining stream. Its estimate and
+       header streams, if already offered, complete as usual. If the port has
+       already read the draining stream to its final beat, that stream is
+       delivered whole, and the write index is measured against chip 0 of the
+       waiting stream instead. When it runs more than 8,128 chips ahead,
+       EVENTS[15:8] counts one overflow, the receiver returns to search and the
+       waiting stream gives only its abort beat.
    * - A write to a configuration register while rst_n holds the core in
        reset
      - The register takes the value. The core loads it when it asks for the

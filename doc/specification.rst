@@ -595,9 +595,18 @@ the high byte. Consecutive words rotate through the eight banks, and a stream at
 full rate uses each bank once in 16 cycles.
 
 The buffer is written continuously from the derotated stream, four chips to a
-word, one word for every two valid pairs. Each bank takes at most one access
-per cycle. The write has priority and never waits. Each of the two read streams
-has a small buffer of its own and waits one cycle when its bank is busy.
+word, one word for every two valid pairs. The first pair of a word waits in a
+register for the second, and both readers can take it from there. A pause of
+the valids therefore holds back no chip that has arrived. A reader that has
+taken the first pair fetches the whole word again once it is written.
+
+Each bank takes at most one access per cycle. The write has priority and never
+waits. The chip-port reader comes next and the RAKE reader last, except on a
+word that both want, where the RAKE reader goes first. The RAKE reader reads
+each word in the cycle after its write, so a chip port ranked below it could
+not pass the write and would drain a backlog only at the lane rate. Each of the
+two read streams has a small buffer of its own and waits one cycle when its
+bank is busy.
 
 The chip-port reader starts at stream chip 0 at est_done, or when the previous
 stream has ended if that is later. It sends CES and header chips as soon as
@@ -609,13 +618,23 @@ The reader does not read a chip before it is written.
 
 The RAKE reader starts at stream chip 2,048, the first header chip through tap
 0, and delivers consecutive chips, two per cycle, as they are written, until the
-RAKE stops it.
+RAKE stops it. When the latest tap is odd, the second chip of the RAKE's final
+pair is not despread. The reader then hands out that pair, with a zero second
+chip, as soon as its first chip has arrived, so that a pause of the valids
+after the last despread chip does not hold back the header.
 
 While a chip stream is active, the buffer keeps 64 chips in reserve before
 the next chip that the chip port has not read. If the write index runs into
 that reserve, the stream ends with an abort beat, the overflow is counted and
 the receiver returns to search. `Chip buffer allowance`_ derives how far you
 may fall behind.
+
+The port queues one stream behind the active one. Once the reader has stopped
+on the active stream, at its final beat or at an abort, the same rule is
+applied to chip 0 of the queued stream. A queued stream that breaks it, or
+whose frame the receiver drops on an overflow, can no longer be read. It leaves
+the queue and owes an abort beat. The port sends the owed abort beats, up to
+255, before the next stream that it starts.
 
 RAKE and phase tracker
 ----------------------
@@ -654,7 +673,7 @@ outside the header.
 
 The last chip that the RAKE despreads is stream chip 18,943 + t, where t is the
 latest tap among the fingers. With the lanes at 864 MHz and no valid-low words
-in the header, the RAKE passes the 33rd byte to the decoder 44 to 61 core
+in the header, the RAKE passes the 33rd byte to the decoder 43 to 61 core
 cycles after the later of the two lane clock edges that capture that chip.
 
 .. list-table:: RAKE latency from the last chip to the 33rd byte
@@ -666,13 +685,13 @@ cycles after the later of the two lane clock edges that capture that chip.
    * - Capture, FIFO crossing, pairing and derotation
      - 8 to 10
    * - Chip buffer write and RAKE read
-     - 6 to 10
+     - 5 to 10
    * - Despreader, finger products and the combiner's settling time (F + 12)
      - 16
    * - Decision, with 0 to 11 normalizing shifts, 11 CORDIC steps and the resolve
      - 14 to 25
    * - Total
-     - 44 to 61
+     - 43 to 61
 
 The number of normalizing shifts depends on the magnitude of the last symbol's
 sum, and the first two stages on the phase of the lane clocks against core_clk.
@@ -815,6 +834,16 @@ values of the registers.
 The status bundle carries the values of STATUS to EVENTS from the core. The
 hclk copies lag the core by at most 60 ns.
 
+The side that sends a bundle keeps its toggle through its own reset and changes
+it only together with the held data. After the reset it waits until no toggle
+from before the reset or from power-up can still be in flight, which is longer
+than a round trip through both synchronizers with hclk at 250 MHz. The status
+side waits 31 core cycles and the configuration side 3 hclk cycles. Its first
+bundle after the wait sets the toggle to 0, so the toggle has a known value
+from then on. The receiving side follows the toggle in its own reset without
+loading. The core starts its request toggle at 0 in reset and changes it once
+the hclk side has seen that value, so the request is not lost in a short reset.
+
 Resets
 ------
 
@@ -824,7 +853,8 @@ on the domain clock. hresetn is a synchronous reset of the hclk domain and is
 used directly, because AHB-Lite releases it on an hclk edge. It is timed as an
 AHB input, and the slave can answer a transfer in the first cycle after it. All
 flops use synchronous reset, because ASAP7 has no scan flop with an asynchronous
-reset.
+reset. The toggles that qualify the two bundles are not reset, because a reset
+value would send a toggle without a bundle.
 
 rst_n must stay low for at least 4 cycles of core_clk and of each lane clock,
 and the clocks must run meanwhile. The longest is 4 lane cycles, or 4.63 ns.

@@ -38,6 +38,8 @@ module cbuf_chip_port (
   logic        active;
   logic        pending;
   logic [15:0] pending_origin;
+  logic [7:0]  aborts_owed;
+  logic        owing;
   logic [21:0] beat_count;
   logic        final_loaded;
   logic        aborting;
@@ -45,20 +47,41 @@ module cbuf_chip_port (
   logic        header_known;
   logic [21:0] final_beat;
   logic        overflow_seen;
+  logic        waiting_overflow_seen;
 
-  // Launch the queued stream once the port is free
-  assign reader_start  = !active & pending;
+  // Streams leave in frame order, first the owed abort beats and then the queued stream
+  logic start_abort;
+
+  assign start_abort   = !active & owing;
+  assign reader_start  = !active & !owing & pending;
   assign reader_origin = pending_origin;
-  assign stream_active = active | pending;
+  assign stream_active = active | pending | owing;
 
   // Hold the header's final beat until the header is decoded
   logic load_last;
   logic overflow_abort;
+  logic waiting_overflow;
+  logic overflow_event;
 
-  assign reader_advance = active & !final_loaded & !aborting & !overflow_seen & ((beat_count != HEADER_LAST_BEAT) | header_known);
-  assign load_last      = header_known & (beat_count == final_beat);
-  assign overflow_abort = active & !final_loaded & !aborting & overflow_seen;
-  assign reader_stop    = (reader_load & load_last) | overflow_abort;
+  assign reader_advance   = active & !final_loaded & !aborting & !overflow_seen & ((beat_count != HEADER_LAST_BEAT) | header_known);
+  assign load_last        = header_known & (beat_count == final_beat);
+  assign overflow_abort   = active & !final_loaded & !aborting & overflow_seen;
+  assign waiting_overflow = active & pending & waiting_overflow_seen;
+  assign overflow_event   = overflow_abort | waiting_overflow;
+  assign reader_stop      = (reader_load & load_last) | overflow_abort;
+
+  // A queued stream that can no longer be read owes an abort beat. An overflow returns the receiver
+  // to search, which ends the frame in reception, and that frame's stream may start in the cycle of
+  // the overflow or the next, before the control sees it. A header or a second start while a stream
+  // is queued only follows a cleared CTRL[0], and the queued stream is dropped then too.
+  logic pending_dropped;
+  logic start_dropped;
+  logic [8:0] owed_sum;
+
+  assign pending_dropped = pending & !reader_start & (overflow_event | stream_start | header_done);
+  assign start_dropped   = stream_start & (overflow_event | overflow);
+  assign owed_sum        = {1'b0, aborts_owed} + {8'd0, pending_dropped} + {8'd0, start_dropped}
+                         - {8'd0, start_abort};
 
   // Offer the held beat, then the abort beat
   logic abort_beat;
@@ -71,16 +94,25 @@ module cbuf_chip_port (
   assign chip_abort = abort_beat;
   assign stream_end = chip_valid & chip_ready & chip_last;
 
-  // Compare the write index with the next unread word
+  // Compare the write index with the next unread word, or with chip 0 of the queued stream once the
+  // reader has stopped. A queued stream starts after the one being read, so it is still within reach
+  // when the reader stops, and its distance cannot pass 8,192 words unseen.
+  logic [13:0] measured_word;
   logic [13:0] unread_words;
+  logic        too_far;
 
-  assign unread_words = write_word - reader_fetch_word;
+  assign measured_word = reader_active ? reader_fetch_word : pending_origin[15:2];
+  assign unread_words  = write_word - measured_word;
+  assign too_far       = (unread_words > OVERFLOW_WORDS) & !unread_words[13];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      overflow_seen <= 1'b0;
-    else
-      overflow_seen <= reader_active & (unread_words > OVERFLOW_WORDS) & !unread_words[13];
+    if (!rst_n) begin
+      overflow_seen         <= 1'b0;
+      waiting_overflow_seen <= 1'b0;
+    end else begin
+      overflow_seen         <= reader_active & too_far;
+      waiting_overflow_seen <= !reader_active & pending & !stream_start & too_far;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -88,6 +120,8 @@ module cbuf_chip_port (
       active         <= 1'b0;
       pending        <= 1'b0;
       pending_origin <= 16'd0;
+      aborts_owed    <= 8'd0;
+      owing          <= 1'b0;
       beat_count     <= 22'd0;
       final_loaded   <= 1'b0;
       aborting       <= 1'b0;
@@ -96,24 +130,31 @@ module cbuf_chip_port (
       final_beat     <= 22'd0;
       overflow       <= 1'b0;
     end else begin
-      overflow <= overflow_abort;
+      overflow <= overflow_event;
 
-      // Queue each new stream
-      if (stream_start) begin
+      // Queue each new stream, and count the abort beats owed up to 255
+      if (stream_start && !start_dropped) begin
         pending        <= 1'b1;
         pending_origin <= stream_origin;
-      end else if (reader_start || overflow_abort) begin
+      end else if (reader_start || pending_dropped) begin
         pending        <= 1'b0;
       end
 
-      // Record the header outcome for the stream
-      if (header_done && (active || pending) && !header_known) begin
+      aborts_owed <= owed_sum[8] ? 8'd255 : owed_sum[7:0];
+      owing       <= owed_sum != 9'd0;
+
+      // Record the header outcome for the stream that is read or starts now
+      if (header_done && !header_known && (reader_start || (active && !aborting && !pending))) begin
         header_known <= 1'b1;
         final_beat   <= header_ok ? HEADER_LAST_BEAT + {1'b0, payload_blocks, 5'd0} + PAYLOAD_TAIL_BEATS : HEADER_LAST_BEAT;
       end
 
       // Count the beats handed to the port
-      if (reader_start) begin
+      if (start_abort) begin
+        active       <= 1'b1;
+        final_loaded <= 1'b0;
+        aborting     <= 1'b1;
+      end else if (reader_start) begin
         active       <= 1'b1;
         beat_count   <= 22'd0;
         final_loaded <= 1'b0;

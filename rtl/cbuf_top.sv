@@ -28,6 +28,7 @@ module cbuf_top (
   input  logic [15:0] rake_origin,
   input  logic        rake_stop,
   input  logic        rake_ready,
+  input  logic        rake_final_half,
   output logic        rake_valid,
   output logic [7:0]  rake_chip0_i,
   output logic [7:0]  rake_chip0_q,
@@ -43,12 +44,19 @@ module cbuf_top (
   logic [15:0] input_index;
   logic [31:0] input_chips;
   logic [31:0] first_half;
+  logic        first_held;
+  logic        first_held_next;
+
+  assign first_held_next = input_valid ? !input_index[1] : first_held;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       input_valid <= 1'b0;
-    else
+      first_held  <= 1'b0;
+    end else begin
       input_valid <= derot_valid;
+      first_held  <= first_held_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -113,6 +121,8 @@ module cbuf_top (
     .stop         (rake_stop),
     .clear_output (1'b1),
     .write_word_next (write_word_next),
+    .first_held_next (first_held_next),
+    .first_pair   (first_half),
     .active       (),
     .fetch_word   (),
     .request      (rake_request),
@@ -121,6 +131,7 @@ module cbuf_top (
     .grant        (rake_grant),
     .bank_data    (bank_data),
     .advance      (1'b1),
+    .half_ok      (rake_final_half),
     .out_valid    (rake_valid),
     .out_data     (rake_pair),
     .out_ready    (rake_ready),
@@ -141,6 +152,8 @@ module cbuf_top (
     .stop         (port_stop),
     .clear_output (1'b0),
     .write_word_next (write_word_next),
+    .first_held_next (first_held_next),
+    .first_pair   (first_half),
     .active       (port_active),
     .fetch_word   (port_fetch_word),
     .request      (chip_request),
@@ -149,6 +162,7 @@ module cbuf_top (
     .grant        (chip_grant),
     .bank_data    (bank_data),
     .advance      (port_advance),
+    .half_ok      (1'b0),
     .out_valid    (port_valid),
     .out_data     (port_data),
     .out_ready    (chip_ready),
@@ -182,10 +196,19 @@ module cbuf_top (
     .stream_active     (stream_active)
   );
 
-  // Give each bank to the write, then the RAKE stream, then the chip port
-  assign rake_grant = rake_request & !(write_valid & (write_bank == rake_bank));
+  // Give each bank to the write, then the chip port, then the RAKE stream. The RAKE reader takes each
+  // bank just after the write, so a chip port ranked below it never passes the write and drains only
+  // at the lane rate. When both readers want the same word the chip port has caught up, and the RAKE
+  // reader goes first.
+  logic same_bank;
+  logic same_word;
+
+  assign same_bank  = rake_bank == chip_bank;
+  assign same_word  = same_bank & (rake_row == chip_row);
+  assign rake_grant = rake_request & !(write_valid & (write_bank == rake_bank))
+                    & !(chip_request & same_bank & !same_word);
   assign chip_grant = chip_request & !(write_valid & (write_bank == chip_bank))
-                    & !(rake_grant & (rake_bank == chip_bank));
+                    & !(rake_request & same_word);
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic       write_here;

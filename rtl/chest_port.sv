@@ -24,7 +24,7 @@ module chest_port (
 
   // Stream state
   logic       pending;
-  logic       pending_abort;
+  logic [7:0] aborts_owed;
   logic       busy;
   logic       reading;
   logic       aborting;
@@ -66,16 +66,28 @@ module chest_port (
   // Issue reads while the buffer has room
   logic cut;
   logic push;
+  logic queue_drop;
+  logic owe_abort;
+  logic start_abort;
+  logic start_read;
 
   assign cut          = window_one_start & busy & reading;
   assign read_enable  = reading & !window_one_start & ({1'b0, count} + {2'b00, inflight} < 3'(DEPTH));
   assign read_address = next_address;
   assign push         = inflight;
 
+  // Streams start in frame order. Every queued estimate that the next frame overwrites
+  // owes an abort beat, and these come before the one estimate that can still be read.
+  // Beyond 255 owed abort beats a drop is only counted.
+  assign queue_drop  = window_one_start & pending;
+  assign owe_abort   = queue_drop & (aborts_owed != 8'd255 | start_abort);
+  assign start_abort = !busy & (aborts_owed != 8'd0);
+  assign start_read  = !busy & (aborts_owed == 8'd0) & pending & !start & !window_one_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending       <= 1'b0;
-      pending_abort <= 1'b0;
+      aborts_owed   <= 8'd0;
       busy          <= 1'b0;
       reading       <= 1'b0;
       aborting      <= 1'b0;
@@ -85,15 +97,15 @@ module chest_port (
       inflight_last <= 1'b0;
       est_dropped   <= 1'b0;
     end else begin
-      est_dropped <= cut | (window_one_start & pending & !pending_abort);
+      est_dropped <= cut | queue_drop;
 
-      // Queue a new estimate behind the stream in progress
-      if (start) begin
-        pending       <= 1'b1;
-        pending_abort <= 1'b0;
-      end else if (window_one_start && pending) begin
-        pending_abort <= 1'b1;
-      end
+      // Queue a new estimate behind the streams in progress
+      if (start)
+        pending <= 1'b1;
+      else if (queue_drop || start_read)
+        pending <= 1'b0;
+
+      aborts_owed <= aborts_owed + {7'd0, owe_abort} - {7'd0, start_abort};
 
       // Advance the read address
       inflight      <= read_enable;
@@ -114,12 +126,13 @@ module chest_port (
         count <= count + {1'b0, push} - {1'b0, pop};
       end
 
-      // Close the stream and start the queued one
-      if (!busy && pending && !start) begin
+      // Close the stream and start the next one
+      if (start_abort) begin
         busy          <= 1'b1;
-        pending       <= 1'b0;
-        reading       <= !pending_abort && !(window_one_start);
-        aborting      <= pending_abort || window_one_start;
+        aborting      <= 1'b1;
+      end else if (start_read) begin
+        busy          <= 1'b1;
+        reading       <= 1'b1;
         next_address  <= 6'd0;
       end else if (busy && stream_end) begin
         busy     <= 1'b0;

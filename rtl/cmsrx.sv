@@ -307,6 +307,7 @@ module cmsrx #(
   logic [15:0] rake_origin;
   logic        rake_stop;
   logic        rake_ready;
+  logic        rake_final_half;
   logic        rake_valid;
   logic [7:0]  rake_chip0_i;
   logic [7:0]  rake_chip0_q;
@@ -338,6 +339,7 @@ module cmsrx #(
     .rake_origin    (rake_origin),
     .rake_stop      (rake_stop),
     .rake_ready     (rake_ready),
+    .rake_final_half (rake_final_half),
     .rake_valid     (rake_valid),
     .rake_chip0_i   (rake_chip0_i),
     .rake_chip0_q   (rake_chip0_q),
@@ -367,6 +369,7 @@ module cmsrx #(
     .chip1_i       (rake_chip1_i),
     .chip1_q       (rake_chip1_q),
     .chip_ready    (rake_ready),
+    .final_half    (rake_final_half),
     .reader_stop   (rake_stop),
     .byte_valid    (byte_valid),
     .byte_data     (byte_data),

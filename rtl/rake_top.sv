@@ -18,6 +18,7 @@ module rake_top #(
   input  logic [7:0]            chip1_i,
   input  logic [7:0]            chip1_q,
   output logic                  chip_ready,
+  output logic                  final_half,
   output logic                  reader_stop,
   output logic                  byte_valid,
   output logic [7:0]            byte_data,
@@ -32,6 +33,11 @@ module rake_top #(
   logic                   accept;
   logic [13:0]            input_pair;
   logic [6:0]             latest_offset;
+  logic                   latest_odd;
+  logic [FINGERS-1:0]     tap_odd;
+  logic                   search_odd;
+  logic                   before_final;
+  logic                   at_final;
   logic [3:0]             search_index;
   logic [6:0]             search_offset;
   logic                   header_done;
@@ -89,10 +95,27 @@ module rake_top #(
 
   assign search_offset = offset[7*search_index +: 7];
 
+  // Keep the parity of each tap for the final pair
+  always_ff @(posedge clk) begin
+    if (fingers_valid)
+      for (int f = 0; f < FINGERS; f++)
+        tap_odd[f] <= finger_tap[7*f];
+  end
+
+  always_comb begin
+    search_odd = 1'b0;
+    for (int f = 0; f < FINGERS; f++)
+      if (search_index == 4'(f))
+        search_odd = tap_odd[f];
+  end
+
+  // An even tap that shares its offset with an odd one is the later of the two
   always_ff @(posedge clk) begin
     if (fingers_loaded && !fingers_known) begin
-      if (search_index == 4'd0 || search_offset > latest_offset)
+      if (search_index == 4'd0 || {search_offset, !search_odd} > {latest_offset, !latest_odd}) begin
         latest_offset <= search_offset;
+        latest_odd <= search_odd;
+      end
     end
   end
 
@@ -105,10 +128,14 @@ module rake_top #(
       input_pair <= 14'd0;
       stopped <= 1'b0;
       reader_stop <= 1'b0;
+      before_final <= 1'b0;
+      at_final <= 1'b0;
     end else begin
       reader_stop <= 1'b0;
       if (accept) begin
         input_pair <= input_pair + 14'd1;
+        before_final <= input_pair == 14'd8414 + 14'(latest_offset);
+        at_final <= before_final;
         if (input_pair == 14'd8416 + 14'(latest_offset)) begin
           stopped <= 1'b1;
           reader_stop <= 1'b1;
@@ -116,6 +143,10 @@ module rake_top #(
       end
     end
   end
+
+  // Through an odd latest tap the final pair's second chip is never despread. Let the reader hand
+  // out that pair once its first chip is there, or the header waits for chips after a pause.
+  assign final_half = latest_odd & (chip_valid ? before_final : at_final);
 
   // Despread I and Q
   rake_correlator u_correlator_i (

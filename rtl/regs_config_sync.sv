@@ -24,6 +24,10 @@ module regs_config_sync (
   logic        request_synced;
   logic        request_seen;
   logic        in_flight;
+  logic [1:0]  settle_count;
+  logic        settled;
+  logic        restart;
+  logic        send;
   logic        held_valid;
   logic        held_enable;
   logic [15:0] held_sync_thresh;
@@ -34,7 +38,7 @@ module regs_config_sync (
   logic        request_seen_synced;
   logic        ack_toggle;
   logic        request_toggle;
-  logic        started;
+  logic        requested;
 
   // hclk side
   synchronizer #(.WIDTH(2)) u_to_hclk (
@@ -45,39 +49,53 @@ module regs_config_sync (
 
   assign in_flight = send_toggle != ack_synced;
 
-  // Send when something changed and the previous bundle is acknowledged.
-  // hresetn clears only the valid bit, so a load torn by a reset still sees consistent data.
+  // Wait 3 cycles after hresetn before the first bundle. A round trip through both
+  // synchronizers takes at most 3 hclk cycles, so by then no toggle sent before the
+  // reset, or found at power-up, is still on its way.
+  always_ff @(posedge hclk) begin
+    if (!hresetn)
+      settle_count <= '0;
+    else if (!settled)
+      settle_count <= settle_count + 2'd1;
+  end
+
+  assign settled = &settle_count;
+  assign restart = settle_count == 2'd2;
+  assign send    = settled && pending && !in_flight;
+
+  // Send when something changed and the previous bundle is acknowledged
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       programmed <= 1'b0;
       pending <= 1'b0;
-      send_toggle <= 1'b0;
       request_seen <= 1'b0;
-      held_valid <= 1'b0;
     end else begin
       request_seen <= request_synced;
       if (config_write)
         programmed <= 1'b1;
 
-      if (pending && !in_flight) begin
-        held_valid <= programmed;
-        send_toggle <= ~send_toggle;
-      end
-
       if (config_write || request_synced != request_seen)
         pending <= 1'b1;
-      else if (!in_flight)
+      else if (send)
         pending <= 1'b0;
     end
   end
 
+  // The toggle keeps its value in reset and changes only with a new bundle.
+  // The first bundle after hresetn sets it to 0, which gives it a known start.
   always_ff @(posedge hclk) begin
-    if (hresetn && pending && !in_flight) begin
+    if (restart || send) begin
+      held_valid <= programmed;
       held_enable <= ctrl_enable;
       held_sync_thresh <= sync_thresh;
       held_loop_shift <= loop_shift;
       held_loop_enable <= loop_enable;
     end
+
+    if (restart)
+      send_toggle <= 1'b0;
+    else if (send)
+      send_toggle <= ~send_toggle;
   end
 
   // Core side
@@ -87,32 +105,32 @@ module regs_config_sync (
     .q   ({send_synced, request_seen_synced})
   );
 
-  // Follow the hclk side while in reset, so no toggle is seen that was not sent,
-  // then ask once for the bundle because anything sent during reset was not loaded.
+  // Follow the hclk side also in reset, so no toggle is seen that was not sent.
+  // After reset, ask once for the bundle because anything sent during reset was not
+  // loaded. The request waits until the hclk side has seen the reset value, so that
+  // it is never lost in a short reset.
   always_ff @(posedge core_clk) begin
+    ack_toggle <= send_synced;
     if (!core_rst_n) begin
-      ack_toggle <= send_synced;
-      request_toggle <= request_seen_synced;
-      started <= 1'b0;
+      request_toggle <= 1'b0;
+      requested <= 1'b0;
       core_config_loaded <= 1'b0;
       core_enable <= 1'b1;
       core_sync_thresh <= 16'h1000;
       core_loop_shift <= 4'h1;
       core_loop_enable <= 1'b1;
     end else begin
-      started <= 1'b1;
-      if (!started)
+      if (!requested && request_seen_synced == request_toggle) begin
         request_toggle <= ~request_toggle;
+        requested <= 1'b1;
+      end
 
-      if (send_synced != ack_toggle) begin
-        ack_toggle <= send_synced;
-        if (held_valid) begin
-          core_config_loaded <= 1'b1;
-          core_enable <= held_enable;
-          core_sync_thresh <= held_sync_thresh;
-          core_loop_shift <= held_loop_shift;
-          core_loop_enable <= held_loop_enable;
-        end
+      if (send_synced != ack_toggle && held_valid) begin
+        core_config_loaded <= 1'b1;
+        core_enable <= held_enable;
+        core_sync_thresh <= held_sync_thresh;
+        core_loop_shift <= held_loop_shift;
+        core_loop_enable <= held_loop_enable;
       end
     end
   end

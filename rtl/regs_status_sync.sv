@@ -16,18 +16,35 @@ module regs_status_sync #(
   logic             ack_synced;
   logic             send_synced;
   logic             ack_toggle;
+  logic [4:0]       settle_count;
+  logic             settled;
 
-  // Core side: take a new snapshot as soon as the last one is acknowledged
+  // Core side
   synchronizer #(.WIDTH(1)) u_ack_sync (
     .clk (core_clk),
     .d   (ack_toggle),
     .q   (ack_synced)
   );
 
+  // Wait 31 cycles after reset before the first snapshot. A round trip through both
+  // synchronizers takes at most 18 core cycles at 250 MHz hclk, so by then no toggle
+  // sent before the reset, or found at power-up, is still on its way.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      send_toggle <= ack_synced;
-    end else if (send_toggle == ack_synced) begin
+    if (!core_rst_n)
+      settle_count <= '0;
+    else if (!settled)
+      settle_count <= settle_count + 5'd1;
+  end
+
+  assign settled = &settle_count;
+
+  // The toggle keeps its value in reset and changes only with a new snapshot.
+  // The first snapshot sets it to 0, which gives it a known start.
+  always_ff @(posedge core_clk) begin
+    if (settle_count == 5'd30) begin
+      snapshot <= core_status;
+      send_toggle <= 1'b0;
+    end else if (settled && send_toggle == ack_synced) begin
       snapshot <= core_status;
       send_toggle <= ~send_toggle;
     end
@@ -40,16 +57,14 @@ module regs_status_sync #(
     .q   (send_synced)
   );
 
+  // Follow the core's toggle also in reset, so a snapshot that the core may be
+  // replacing is never captured right after hresetn
   always_ff @(posedge hclk) begin
-    // Follow the core's toggle in reset, so a snapshot that the core may be
-    // replacing is never captured right after hresetn
-    if (!hresetn) begin
-      ack_toggle <= send_synced;
+    ack_toggle <= send_synced;
+    if (!hresetn)
       status <= '0;
-    end else if (send_synced != ack_toggle) begin
-      ack_toggle <= send_synced;
+    else if (send_synced != ack_toggle)
       status <= snapshot;
-    end
   end
 
 endmodule
