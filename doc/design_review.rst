@@ -11,7 +11,9 @@ swept over two-path channels. Its fix was worked through the model before the
 RTL changed and has had no independent review. Rows 1 to 15 were fixed in the plan, and no fix relaxes a
 target. Row 16 was found after release 1.2, when the frequency loop ran on the RTL over the worst channels of
 the model's sweep, and is open. Rows 17 to 22 come from the power breakdown of release 1.2.1 (run 19) and
-the work on release 1.3. Their power figures are estimates.
+the work on release 1.3. Their power figures are estimates. Rows 23 to 33 are
+faults found at the ports of release 1.3, each with a case that fails, and
+were fixed in release 1.4.
 The last column names the testbench run or flow check that covers the fix. The
 results are kept with the runs.
 
@@ -219,3 +221,83 @@ results are kept with the runs.
        macro groups that the fixes change agree with the sign-off to 0.03 mW.
        Run 22's sign-off confirmed the predicted saving (27.8 against 27.9 mW).
      - runs/r20_power_fixes.rst
+   * - 23
+     - The chip port drains a backlog at the lane rate while the RAKE reads at
+       the write front: it is refused each bank that the writer or the RAKE
+       reader holds and stays pinned to their rotation, 1.63 to 1.66 chips a
+       cycle at the rated lane clock.
+     - High
+     - The chip-port reader ranks above the RAKE reader, except when both want
+       the same word. 2.000 chips a cycle.
+     - bench run throughput (lanes at the rated clock)
+   * - 24
+     - The first pair of a four-chip buffer word waits for the next valid pair,
+       so a pause of the valids holds the header and the stream's end without
+       bound (2,626 cycles in a 2,000-word pause).
+     - High
+     - Both readers take the first pair of the word being written from the
+       holding register.
+     - bench run adc_pause
+   * - 25
+     - With an odd stream origin and an odd latest tap, the RAKE's final pair
+       also waits for the chip after the last despread chip.
+     - Medium
+     - The RAKE marks its final pair as needing its first chip alone, and the
+       reader hands it out then.
+     - bench run adc_pause
+   * - 26
+     - At Nsync 8 the loop at gain 1/4, which measures each step before the last
+       update has landed, leaves about 4% of the offset: FREQ_WORD 50 LSB short
+       at 2 MHz and the header lost.
+     - High
+     - The step is measured against the angle that the loop predicted from its
+       own updates; the first update takes the whole offset, the second half,
+       later ones 2^-(LOOP_SHIFT+1).
+     - bench run short_sync; model/frequency_sweep.py at Nsync 8 and 12
+   * - 27
+     - Two paths 1 to 4 chips apart both fall in the 9-chip repetition window,
+       whose maximum moves between them as the loop turns their phases; the
+       angle jumps and frames are found away from their SFD.
+     - High
+     - Each repetition's peak is the single chip 128 chips after the last.
+     - bench run close_paths; the sweep at random phases
+   * - 28
+     - STATUS reads LOCKED between a frame state and SEARCH, from the detector's
+       stale lock in the first SEARCH cycle, and a second search start follows.
+     - Low
+     - The first SEARCH cycle after a search start ignores the lock.
+     - bench run status_trace
+   * - 29
+     - The loop-latency assertion counts cycles without a pair, so a pause of
+       the lanes after a peak fires it on legal input.
+     - Medium
+     - The latency stamps count pairs.
+     - bench run loop_pause
+   * - 30
+     - The status bundle's send toggle copies the acknowledge in reset, a
+       transition without a snapshot write, and neither toggle has a defined
+       start; a load can meet a write.
+     - Medium
+     - The toggle is held in reset and the first snapshot after a wait sets it
+       to 0. The configuration crossing is mended the same way.
+     - make check-status-sync
+   * - 31
+     - An unlock before repetition 2 only returns the detector to search, so fw
+       and acc are kept and the next acquisition starts from the stale word.
+     - Medium
+     - Every unlock starts a search, which clears acc and fw and ignores its
+       first 128 chips.
+     - bench run early_unlock
+   * - 32
+     - A queued estimate that is dropped loses its abort beat when the next
+       estimate overwrites its entry.
+     - Medium
+     - The estimate port keeps a count of owed abort beats.
+     - bench run queued_estimates
+   * - 33
+     - The chip port keeps one queued stream, which the next start overwrites,
+       and misses a queued stream 8,192 or more words behind the writes.
+     - Medium
+     - The chip port keeps a count of owed abort beats and measures a waiting
+       stream from its chip 0.
+     - a unit bench of the chip buffer and port (not committed); see the README
