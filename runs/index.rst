@@ -251,3 +251,23 @@ something.
      - 0
      - cells 9,438 (signoff), die 30,160
      - r22_release.rst
+   * - 23
+     - 391a1d9 (sync detector and loop of release 1.4), clean clone, FLOW_CORES=6
+     - global routing (trial)
+     - +1.2 (func, SS, global-route parasitics)
+     - 0
+     - func +10.0 (FF)
+     - 0
+     - not routed
+     - cells 66,050 at global routing
+     - r23_trial.rst
+   * - 24
+     - 7e3a38e (release 1.4 candidate: all functional repairs), from a clean checkout (make signoff THREADS=8)
+     - GDS, own checks (clock insertion missed), views, the whole sign-off (SIGNOFF PASS) and the release bars (SIGNOFF PASS)
+     - +30.1 (func, SS)
+     - 0
+     - func +8.1 (FF); shift +8.1 (FF)
+     - 0
+     - 0
+     - cells 9,548 (signoff), die 30,160
+     - r24_release.rst

@@ -7,6 +7,18 @@ decodes the RS(33,17) header and hands the corrected chip stream, the estimate
 and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
+**Status (main, commit 7e3a38e and its records): release 1.4 candidate, not
+released.** It holds the functional repairs of release 1.3 (frequency loop at
+Nsync 8 and on close paths, chip-port throughput at the rated lane clock, ADC
+pauses, status and configuration crossings, queued estimates and streams,
+unlock and STATUS faults; doc/design_review.rst rows 23 to 33). Run 24, `make
+signoff THREADS=8` from a clean checkout of 7e3a38e, gives `SIGNOFF PASS
+cmsrx: 30 passed` and the release bars `SIGNOFF PASS cmsrx: 31 passed`, but
+one own check misses: core_clk's latest arrival at SS is 364.2 ps against
+350 ps (signoff/pending; [runs/r24_release.rst](runs/r24_release.rst)). Until
+that is closed, release 1.3 below stays the signed-off release, and the
+targets table and sections below describe release 1.3 (run 22), not main.
+
 **Status: signed off, release 1.3 (commit 71fd3fc).** `make signoff
 THREADS=8` from a clean checkout of commit 71fd3fc with the locked limits and
 the locked testbench beside it (run 22, 1 h 15 min) gives `SIGNOFF PASS
