@@ -39,7 +39,8 @@ bench: build/bench/Vcmsrx_tb
 	done; echo "$$(( $(words $(RUNS)) - fail )) passed, $$fail failed"; test $$fail -eq 0
 
 # Bench runs beyond the sign-off's twelve
-REPAIR_RUNS := throughput adc_pause short_sync close_paths status_trace loop_pause early_unlock queued_estimates
+REPAIR_RUNS := throughput adc_pause short_sync close_paths status_trace loop_pause early_unlock queued_estimates \
+  queued_streams late_stream
 
 .PHONY: bench-repairs
 bench-repairs: build/bench/Vcmsrx_tb
