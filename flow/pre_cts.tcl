@@ -72,6 +72,81 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: $gates clock gates upsized to [$gate_master getName]"
 
+# Split the largest clock gates into clones by location
+# The Golay correlator's third gate clocks 2,817 registers, and its tree took
+# four levels below the gate. The tree builder balanced every other branch to
+# that depth, which put core_clk's latest arrival 40 ps above the next deepest
+# gate's. Clones of at most 720 registers each get a tree as deep as the other
+# large gates. They share the gate's clock, enable and test-enable nets.
+set clone_limit 720
+
+proc split_sinks {sinks parts} {
+  if {$parts <= 1} { return [list $sinks] }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $low_parts / $parts}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+            [split_sinks [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+set clones 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $gate_master || [$inst isDoNotTouch]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set parts [expr {([llength $sinks] + $clone_limit - 1) / $clone_limit}]
+  if {$parts <= 1} continue
+
+  # Give each group after the first its own gate and net
+  set index 0
+  foreach group [split_sinks $sinks $parts] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $gate_master "[$inst getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gclk getName]_clone$index"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $gate setLocation $centre_x $centre_y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  puts "pre_cts: [$inst getName] split into $parts gates of [llength $sinks] registers"
+}
+puts "pre_cts: $clones clock gate clones added"
+
 # Buffer scan_en and the other ports that lack a buffer
 source $::env(CMSRX_FLOW)/scan_enable_tree.tcl
 source $::env(CMSRX_FLOW)/port_buffers.tcl
