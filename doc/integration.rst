@@ -82,32 +82,32 @@ allows 30 ps of setup and 10 ps of hold uncertainty on every clock.
      - North
      - 941.1 ps
      - Baseband PLL
-     - 281.6 ps
-     - 197.4 ps
+     - 262.1 ps
+     - 185.0 ps
    * - lclk_i
      - West
      - 1157.4 ps
      - ADC, forwarded with lane I
-     - 75.4 ps
-     - 48.4 ps
+     - 76.7 ps
+     - 49.0 ps
    * - lclk_q
      - West
      - 1157.4 ps
      - ADC, forwarded with lane Q
-     - 75.0 ps
-     - 48.6 ps
+     - 74.8 ps
+     - 48.3 ps
    * - hclk
      - North
      - 4 ns
      - Bus fabric
-     - 152.0 ps
-     - 99.4 ps
+     - 153.1 ps
+     - 100.3 ps
    * - scan_clk
      - South
      - 10 ns
      - Tester, ``shift`` only
-     - 509.1 ps
-     - 323.0 ps
+     - 478.3 ps
+     - 299.8 ps
 
 The insertion delay is the mean arrival of the clock at the block's registers,
 counted from the clock pin. Every port budget of core_clk, hclk and scan_clk
@@ -117,8 +117,8 @@ exchange data with it, by the block's insertion delay, and hclk likewise
 against the bus fabric. The views ``cmsrx_SS_clocks.txt`` and
 ``cmsrx_FF_clocks.txt`` give each functional clock's mean arrival and the
 earliest and latest register, with the block's derates. The insertions in the
-table are those of run 22: the functional clocks from those files, scan_clk
-measured the same way with the ``shift`` constraints.
+table are those of run 26. The functional clocks come from those files, and
+scan_clk's figure is the sign-off's mean clock arrival in ``shift``.
 
 Each SRAM macro is clocked through a clock gate of its own at its clock pin,
 enabled by the macro's ce_in, so a macro sees a clock edge only in the cycles
@@ -235,9 +235,9 @@ its hold time and hold uncertainty (*Nidd-CMSRX specification*, Derivations).
 
 The per-lane report, `runs/lane_clocks.rst <../runs/lane_clocks.rst>`_, gives
 each bit's clock insertion, data delay and mismatch at the capture flop, at SS
-and at FF, from the final database of run 22. There each lane clock reaches its
-capture flops in at most 85.3 ps at SS and 52.3 ps at FF, with at most 0.9 ps
-of spread, and the worst bit is 19.7 ps (SS) and 18.9 ps (FF) ahead of its
+and at FF, from the final database of run 26. There each lane clock reaches its
+capture flops in at most 84.0 ps at SS and 50.6 ps at FF, with at most 0.8 ps
+of spread, and the worst bit is 18.1 ps (SS) and 17.1 ps (FF) ahead of its
 clock, against the 40 ps above.
 
 Demodulator and bus ports
@@ -327,14 +327,14 @@ typical-only models.
      - VDD
      - VSS
    * - Drop inside the block, from its M9 pins
-     - 0.99% (6.9 mV)
-     - 0.87% (6.1 mV)
+     - 1.28% (9.0 mV)
+     - 1.28% (9.0 mV)
    * - Left for your grid, of the 3%
-     - 2.01%
-     - 2.13%
+     - 1.72%
+     - 1.72%
 
-The sign-off measured the drop in run 22 at its power corner, TT at 0.7 V, fed
-from the seven M9 straps of each net. The block then draws 52.3 mW on the
+The sign-off measured the drop in run 26 at its power corner, TT at 0.7 V, fed
+from the seven M9 straps of each net. The block then draws 52.8 mW on the
 workload run (an estimate), 28.0 mW of it the specification's allowance for
 the SRAMs.
 
@@ -363,11 +363,11 @@ Hold both pins steady in each mode. These two modes are the only ones that the
 block is constrained and signed off in, so a capture cycle with test_mode high
 and scan_en low is not timed.
 
-The block holds 16 scan chains with 11,584 stages in all. Chain i runs from
+The block holds 16 scan chains with 11,668 stages in all. Chain i runs from
 scan_in[i] to scan_out[i], and no chain crosses a clock domain. Every stage is
 a scan flop whose chain output is its inverted output, so a chain of odd
 length delivers its input inverted at scan_out. The lengths below are those of
-the scan report of run 22, which also lists the stages of each chain in
+the scan report of run 26, which also lists the stages of each chain in
 order.
 Release 1.2 has 101 more stages than release 1.1, and its lane and hclk
 chains sit on other ports (release 1.1: lclk_q on chain 0, lclk_i on chain 1,
@@ -375,9 +375,11 @@ hclk on chain 6), so scan patterns of release 1.1 do not apply. Release 1.2.1
 has the chains of release 1.2, stage for stage. Release 1.3 has the same
 chains, ports and lengths, but its stages were stitched again after a new
 placement and stand in another order, so scan patterns of release 1.2.1 do
-not apply to it.
+not apply to it. Release 1.4 has 84 more stages than release 1.3, its hclk
+chain sits on chain 8 (release 1.3: chain 7), and its stages were stitched
+anew, so scan patterns of release 1.3 do not apply.
 
-.. list-table:: Scan chains (run 22)
+.. list-table:: Scan chains (run 26)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -385,13 +387,13 @@ not apply to it.
      - Domain
      - Stages each
      - At scan_out
-   * - 2, 3, 4, 6, 8, 10, 11, 13, 14
+   * - 2, 4, 7, 10, 13
      - core_clk
-     - 852
+     - 858
      - As shifted in
-   * - 5, 9, 12, 15
+   * - 3, 5, 6, 9, 11, 12, 14, 15
      - core_clk
-     - 853
+     - 859
      - Inverted
    * - 0
      - lclk_i
@@ -401,9 +403,9 @@ not apply to it.
      - lclk_q
      - 136
      - As shifted in
-   * - 7
+   * - 8
      - hclk
-     - 232
+     - 234
      - As shifted in
 
 Shift is timed at 100 MHz, with scan_in valid up to 3 ns after the scan_clk
@@ -418,8 +420,8 @@ The block carries spare cells, so that a later functional fix can be made in
 metal alone. They are placed in clusters of ten cells on a grid of 8 columns
 and 12 rows over the core. A grid point whose cluster would touch a macro, its
 2 um halo or the strip beside the lane pins is left empty, which leaves 62
-clusters and 620 cells (runs 11, 13, 14, 19 and 22). Every cluster lies in one row, and its cells
-abut in the order of the table below.
+clusters and 620 cells (runs 11, 13, 14, 19, 22 and 26). Every cluster lies
+in one row, and its cells abut in the order of the table below.
 
 .. list-table:: Cells of a cluster
    :header-rows: 1
@@ -523,7 +525,7 @@ hold arcs already hold the block's 5% derates, so give them no check derate.
 
 ``make check-views`` times every port of the flat netlist with its SPEF, and
 of a wrapper on the LEF and the Liberty views used as above, and holds each
-worst port path of the two to 0.5 ps. In run 22 all 483 compared paths of the
+worst port path of the two to 0.5 ps. In run 26 all 483 compared paths of the
 276 ports agreed at SS and at FF. The 16 scan_out paths of ``func``, which are
 bounded without clock latency, are present in the views but not compared.
 

@@ -1146,53 +1146,53 @@ are marked as estimates.
      - Run
    * - Cells after synthesis, with F
      - About 50,000, F from 4 to 12
-     - 58,292 at F = 4 (67,285 at F = 8)
-     - 2 (0)
+     - 59,335 at F = 4 (67,285 at F = 8, run 0)
+     - 26
    * - Core outline and utilization
      - 134 um x 188 um, 53%
-     - 143.046 um x 200.34 um, 52.98%
-     - 2
+     - 143.046 um x 200.34 um, 54.28% with taps and spares
+     - 26
    * - Gap between the bank columns
      - 14 um or more, or pin access only
      - 14.04 um, with rows and taps
-     - 2
+     - 2 (outline fixed since)
    * - Setup and hold slack, ``func``, SS to FF (estimate)
      - 0 ps or more
-     - setup +26.8 ps, hold +4.9 ps
-     - 3
-   * - Hold slack, ``shift``
+     - setup +31.2 ps, hold +6.5 ps
+     - 26
+   * - Setup and hold slack, ``shift``
      - 0 ps or more
-     - -123 ps (open)
-     - 3
+     - setup +264.3 ps, hold +8.0 ps
+     - 26
    * - core_clk insertion delay and skew, SS and FF
      - 350 ps, 80 ps
-     - 338.6 and 249.1 ps, 61.9 and 53.1 ps
-     - 3
+     - 311.9 and 227.8 ps, 44.5 and 43.4 ps
+     - 26
    * - Lane clock insertion, spread and mismatch, worst lane, SS and FF
      - 120 ps, 20 ps, 40 ps
-     - 59.9, 0.7, 14.5 ps and 34.5, 0.7, 11.4 ps
-     - 3
+     - 84.0, 0.7, 18.1 ps and 50.6, 0.8, 17.1 ps
+     - 26
    * - SLVT share of instances
      - 35% or less
-     - 9.7%
-     - 3
+     - 10.3%
+     - 26
    * - Static IR drop, each rail (estimate)
      - 3% or less
-     - 1.69%
-     - 3
+     - 1.28%
+     - 26
    * - Throughput (chips_per_cycle)
      - 2 per cycle, sustained
-     - 2.0000
-     - bench run throughput
+     - 2.0000 with the lanes at 864 MHz
+     - 26, bench run throughput
    * - Frequency loop latency
      - 18 cycles or fewer
-     - 16 cycles in the unit bench; at most 18 asserted on every update
-     - bench, every run
+     - 16 cycles with a pair in every cycle; at most 18 asserted on every update
+     - 26, every bench run
    * - Header latency, last chip to the 33rd byte
-     - 44 to 61 cycles
-     - 51.4 to 54.4 cycles
-     - bench, every run with the lanes at 864 MHz
+     - 43 to 61 cycles
+     - 50.4 to 53.7 cycles over 35 headers
+     - 26, the twelve bench runs of the sign-off
    * - Scan chain lengths
      - 16 chains
-     - 13 on core_clk of 844 or 845 flops, 136 on each lane clock, 232 on hclk
-     - 3
+     - 12 on core_clk of 858 or 859 flops, 136 on each lane clock, 234 on hclk
+     - 26

@@ -271,3 +271,23 @@ something.
      - 0
      - cells 9,548 (signoff), die 30,160
      - r24_release.rst
+   * - 25
+     - 2a34a7b (run 24's design), clean clone, THREADS=8, stopped in detailed routing; a trial of 686e60a's clock gate clones from its placement through the tree
+     - clock tree (trial); detailed routing (stopped)
+     - +6.9 (func, SS, after the tree, both)
+     - 0
+     - func +22.9 (SS), clones +33.3 (SS)
+     - not judged
+     - not routed
+     - cells 66,318, clones 66,209 at the tree
+     - r26_release.rst
+   * - 26
+     - ee0fea1 (release 1.4: clock gate clones and the repairs of release 1.4), from a clean checkout (make signoff THREADS=8)
+     - GDS, own checks, views, the whole sign-off (SIGNOFF PASS), the release bars (SIGNOFF PASS) and 14 more DRC draws
+     - +31.2 (func, SS)
+     - 0
+     - func +6.5 (FF); shift +8.0 (FF)
+     - 0
+     - 0
+     - cells 9,537 (signoff), die 30,160
+     - r26_release.rst

@@ -7,36 +7,85 @@ decodes the RS(33,17) header and hands the corrected chip stream, the estimate
 and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
-**Status (main, commit 7e3a38e and its records): release 1.4 candidate, not
-released.** It holds the functional repairs of release 1.3 (frequency loop at
-Nsync 8 and on close paths, chip-port throughput at the rated lane clock, ADC
-pauses, status and configuration crossings, queued estimates and streams,
-unlock and STATUS faults; doc/design_review.rst rows 23 to 33). Run 24, `make
-signoff THREADS=8` from a clean checkout of 7e3a38e, gives `SIGNOFF PASS
-cmsrx: 30 passed` and the release bars `SIGNOFF PASS cmsrx: 31 passed`, but
-one own check misses: core_clk's latest arrival at SS is 364.2 ps against
-350 ps (signoff/pending; [runs/r24_release.rst](runs/r24_release.rst)). Until
-that is closed, release 1.3 below stays the signed-off release, and the
-targets table and sections below describe release 1.3 (run 22), not main.
-
-**Status: signed off, release 1.3 (commit 71fd3fc).** `make signoff
-THREADS=8` from a clean checkout of commit 71fd3fc with the locked limits and
-the locked testbench beside it (run 22, 1 h 15 min) gives `SIGNOFF PASS
-cmsrx: 30 passed; not applicable: antenna, levels, faults, record`, and
+**Status: signed off, release 1.4 (commit ee0fea1).** `make signoff
+THREADS=8` from a clean checkout of commit ee0fea1 with the locked limits
+beside it (run 26, 1 h 17 min) gives `SIGNOFF PASS cmsrx: 30 passed; not
+applicable: antenna, levels, faults, record`, every own check passes, and
 `signoff run signoff/cmsrx.toml --release` on the same build gives `SIGNOFF
 PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`.
 signoff/pending is empty and there is no tb/pending. Every figure below comes
-from run 22 unless it names another run
-([runs/r22_release.rst](runs/r22_release.rst)). Release 1.3 draws 52.3 mW at
-TT on the workload run, 27.8 mW less than release 1.2.1, at the same
-function, clocks, pins, outline and margins. One functional weakness found
-after release 1.2 stands open: on rare noisy frames with two paths of nearly
-equal amplitude the search locks on the weaker path (see "What is open").
+from run 26 unless it names another run
+([runs/r26_release.rst](runs/r26_release.rst)). The commits after ee0fea1
+change no design, flow, constraint, test or sign-off file: they add the
+records and the documents. Release 1.4 mends nine functional faults of
+release 1.3 at the same registers, ports, port timing, pins, outline and
+macro places, and draws 52.8 mW at TT on the workload run (an estimate). The
+functional weaknesses that stand are listed under "What is open"; the main one
+is that the search can lock on a second path of nearly equal amplitude.
 
-<img src="runs/r22_units.png" width="260" alt="cmsrx, final database of run 22, cells coloured by unit">
+<img src="runs/r26_units.png" width="260" alt="cmsrx, final database of run 26, cells coloured by unit">
 
-The picture shows run 22's routed cells coloured by unit beside the SRAM
+The picture shows run 26's routed cells coloured by unit beside the SRAM
 macros, the lane fences and the pins (flow/picture.py --units).
+
+## Release 1.4
+
+Release 1.4 of cmsrx is commit ee0fea1. It mends the faults of release 1.3
+that are rows 23 to 33 of the review table
+([doc/design_review.rst](doc/design_review.rst)), each with a testbench run
+that fails on release 1.3 and passes now, and it was implemented again from
+synthesis. The scripts and the testbench runs are in the tree; `make
+bench-repairs` and `make check-status-sync` run the tests of the repairs that
+are not among the sign-off's twelve bench runs.
+
+What changed from release 1.3 (commit 71fd3fc, run 22) for the chip team:
+
+- Function. The chip port drains written chips at two chips a cycle while the
+  RAKE despreads the header, also at the rated lane clock. A pause of the ADC
+  valids no longer holds the last chips before it, so a header and the end of
+  a chip stream are delivered within their bounds while the valids are low.
+  The frequency loop meets its accuracy at the shortest SYNC (Nsync 8) and
+  with a second path 1 to 4 chips away at any phase: each repetition's peak is
+  the chip 128 chips after the last, and the loop measures each step against
+  the angle that it predicted from its own updates (*Nidd-CMSRX
+  specification*, Sync detection and frequency loop). STATUS no longer reads
+  LOCKED between a frame end and SEARCH, every unlock starts a search that
+  clears the frequency word, the loop-latency assertion counts only cycles
+  with a pair, and dropped estimates and chip streams that wait behind another
+  each give their abort beat. The status and configuration crossings start
+  from a defined state after either reset.
+- Unchanged: registers, ports, port timing and budgets, pins, pin order,
+  outline, macro places (signoff frozen: 0 changes), the constraints, the
+  loop latency (16 of 18 cycles with a pair in every cycle) and the 620 spare
+  cells. The RAKE's latency bound is now 43 to 61 core cycles from the last
+  chip to the 33rd byte (50.4 to 53.7 in the bench).
+- Clock tree. The Golay correlator's third clock gate, which clocks 2,817
+  registers, is split into four gates of 704 registers:
+  `u_sync_frontend.u_correlator.u_third_gate.u_icg` and
+  `u_sync_frontend.u_correlator.u_third_gate.u_icg_clone1` to `_clone3`
+  (ICGx4_ASAP7_75t_SL), on the gate's clock, enable and test-enable nets.
+  Its four-level tree had set the depth of the whole tree. core_clk's mean
+  insertion is 262.1 ps at SS and 185.0 ps at FF (release 1.3: 281.6 and
+  197.4 ps), so deliver core_clk to the pin about 20 ps later against the
+  demodulator's registers than for release 1.3
+  ([doc/integration.rst](doc/integration.rst), Clocks).
+- Timing views: take every view again from this release (`make views`): GDS,
+  netlists, SPEF, Liberty and the mode SDCs. The LEF abstract is unchanged
+  (views/cmsrx.lef, held equal to the built one by the sign-off).
+- Scan: 16 chains with 11,668 stages (release 1.3: 11,584), stitched anew, so
+  scan patterns of release 1.3 do not apply. Generate them again from this
+  release's scan report.
+- Cells: 62,165 logic cells with the 620 spares (release 1.3: 61,504), of
+  them 2,049 hold buffers (2,143), 10.3% SLVT (9.9%).
+
+What the chip team takes is unchanged in kind: the views that `make views`
+writes from the final database, the committed abstract views/cmsrx.lef,
+constraints/func.sdc and constraints/shift.sdc, flow/pin_order.txt, the
+integration notes [doc/integration.rst](doc/integration.rst) and the per-lane
+report [runs/lane_clocks.rst](runs/lane_clocks.rst).
+
+Not applicable in the release run: antenna (the kit has no antenna rules),
+levels (no hardened block inside), faults (no planted fault is listed).
 
 ## Release 1.3
 
@@ -49,9 +98,10 @@ clock edge while ce_in is high in only 11.5% of a chip buffer bank's cycles,
 and that core_clk's 466 leaf buffers, all BUFx24, drew 5.5 mW. Both fixes
 were judged on stage databases with an activity-based estimate
 ([runs/r20_power_fixes.rst](runs/r20_power_fixes.rst)) and built together
-in run 22. The commits on main after 71fd3fc change no design, flow,
+in run 22. The commits after 71fd3fc up to d54659c change no design, flow,
 constraint or sign-off file: they add the records, the documents and the
-power scripts. The other causes and why they were left are in the breakdown
+power scripts. The figures of this section and of the tables below are run
+22's. The other causes and why they were left are in the breakdown
 record and in the review table ([doc/design_review.rst](doc/design_review.rst),
 rows 17 to 22).
 
@@ -177,6 +227,7 @@ sign-off check.
 | 1.2 | 2d6268c | 14 | SIGNOFF PASS, release bars passed; one listed miss: 2,622 hold buffers against release 1.1's 2,506 | frequency loop from the first half of the window (RTL), spare cells |
 | 1.2.1 | 7f0f7f2 | 19 | SIGNOFF PASS, release bars passed, pending list empty | SRAM clock feed (flow only) |
 | 1.3 | 71fd3fc | 22 | SIGNOFF PASS, release bars passed, pending list empty | power recovery: SRAM clock gates (RTL and flow), BUFx12f leaves (flow); 80.1 to 52.3 mW |
+| 1.4 | ee0fea1 | 26 | SIGNOFF PASS, release bars passed, pending list empty | nine functional repairs (RTL, specification, model, testbench), third correlator clock gate split in four (flow) |
 
 ## Release 1.2.1
 
@@ -278,6 +329,10 @@ the detector (which feeds that half to the CORDIC) and the loop filter (gain).
 Release 1.3 changes it again, in commit f63d8ea, for power: each SRAM
 wrapper gains a clock gate on the macro's ce_in, which run 19's breakdown
 named as the cause of 28.6 mW. No register, port or function changes.
+Release 1.4 changes it for the nine failing cases of rows 23 to 33 of the
+review table, in commits 391a1d9 (sync detector, loop and frame control) and
+7e3a38e (chip buffer, chip and estimate ports, status and configuration
+crossings), at the same registers and ports.
 The outline follows from 53% utilization of the netlist of fb87f43 (58,292
 cells, run 2) and stays fixed:
 
@@ -297,27 +352,27 @@ typical-only timing and power views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +31.8 ps (SS), hold +28.5 / +16.2 / +8.1 ps (SS / TT / FF), extracted (estimate) | run 22, signoff |
-| Scan shift mode, 10 ns | setup and hold met | setup +335.5 ps (SS), hold +28.5 / +16.2 / +8.1 ps (SS / TT / FF) | run 22, signoff |
-| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000` | bench run throughput, run 22 |
-| Frequency accuracy | 32 LSB of fw (the RAKE tracker's slew), bench 24 LSB | model over the channel set: 14 LSB without noise, 21 LSB at noise rms 1.5; RTL over its worst channels: 21 LSB, within 6 LSB of the model (624 frames); bench runs: 16 LSB at most | runs/frequency_sweep.rst (model; `make loop-rtl`, `make loop-rtl-probe` on the RTL of releases 1.2.1 and 1.3), bench |
-| Cells | about 50,000, fingers 4 to 12 | 58,447 synthesized at four fingers; 61,504 logic cells routed, 620 of them spares | run 22 |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps; for release 1.3 latest arrival at most 342.1 ps at SS | 334.6 / 244.2 ps, 49.4 / 49.7 ps | run 22, checks/clock_tree.tcl |
-| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 85.3, 0.8, 19.7 ps | run 22, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Same at FF | 120, 20, 40 ps | 52.3, 0.9, 18.9 ps | run 22, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 22, signoff clocks |
-| SLVT share | at most 35% of instances | 9.9% of 61,504 logic cells (release 1.2.1: 10.7%) | run 22, checks/slvt_share.tcl |
-| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) for releases 1.2 to 1.3 | 2,143 (release 1.2.1: 2,405, run 19) | run 22, power breakdown |
-| Spare cells | about 1% of the cells | 620 cells in 62 clusters | run 22, flow/spare_cells.tcl |
-| Outline, pins, pin order, macros | as release 1.1 | 0 changes | run 22, signoff frozen |
-| Power, TT, workload | at most 72.1 mW for release 1.3 (10% below release 1.2.1) | 52.3 mW (release 1.2.1: 80.1 mW, run 19); estimate: it rests on the SRAMs' power views and the specification's allowance for them | run 22, signoff |
-| Static IR drop per rail | 3% | 0.99% VDD, 0.87% VSS, at TT (estimate) | run 22, signoff |
-| Utilization at start | 53% | 53.86% with taps and spares | run 22, checks/utilization.tcl |
+| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +31.2 ps (SS), hold +31.1 / +16.1 / +6.5 ps (SS / TT / FF), extracted (estimate) | run 26, signoff |
+| Scan shift mode, 10 ns | setup and hold met | setup +264.3 ps (SS), hold +31.1 / +16.1 / +8.0 ps (SS / TT / FF) | run 26, signoff |
+| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000`, with the lanes at the rated 864 MHz | bench run throughput, run 26 |
+| Frequency accuracy | 32 LSB of fw (the RAKE tracker's slew), bench 24 LSB | model over the channel set at Nsync 8 and 12, paths at random phases: 15 LSB without noise, 27 LSB at noise rms 1.5 (Nsync 8; 22 LSB at Nsync 12); RTL over the model's worst channels: 21 LSB, within 2 LSB of the model (612 frames); bench runs within 24 LSB | runs/frequency_sweep.rst (model; `make loop-rtl`, `make loop-rtl-probe` on the RTL of release 1.4), bench |
+| Cells | about 50,000, fingers 4 to 12 | 59,335 synthesized at four fingers; 62,165 logic cells routed, 620 of them spares | run 26 |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | latest 311.9 / 227.8 ps, skew 44.5 / 43.4 ps | run 26, checks/clock_tree.tcl |
+| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 84.0, 0.7, 18.1 ps | run 26, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Same at FF | 120, 20, 40 ps | 50.6, 0.8, 17.1 ps | run 26, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 26, signoff clocks |
+| SLVT share | at most 35% of instances | 10.3% of 62,165 logic cells | run 26, checks/slvt_share.tcl |
+| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) | 2,049 (release 1.3: 2,143) | run 26, final netlist |
+| Spare cells | about 1% of the cells | 620 cells in 62 clusters | run 26, flow/spare_cells.tcl |
+| Outline, pins, pin order, macros | as release 1.1 | 0 changes | run 26, signoff frozen |
+| Power, TT, workload | none in the specification (release 1.3 had a bar of 72.1 mW) | 52.8 mW (release 1.3: 52.3 mW); estimate: it rests on the SRAMs' power views and the specification's allowance for them | run 26, signoff |
+| Static IR drop per rail | 3% | 1.28% VDD, 1.28% VSS, at TT (estimate) | run 26, signoff |
+| Utilization at start | 53% | 54.28% with taps and spares | run 26, checks/utilization.tcl |
 | Die area (goal) | at most 30,160 um2 | 30,159.9 um2 | outline, signoff goals |
-| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 22, signoff routing |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck); DRC on 269 of the 315 windows (85.4%) in 15 draws, no marker judged | run 22, signoff |
-| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | run 22, signoff mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock among them), then with `--release` SIGNOFF PASS, 31 passed (record among them) | run 22, signoff |
+| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 26, signoff routing |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck); DRC on 270 of the 315 windows (85.7%) in 15 draws, no marker judged | run 26, signoff |
+| Mutants | 85% of all, 70% of control | 27 of 30, 17 of 20 | run 26, signoff mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock among them), then with `--release` SIGNOFF PASS, 31 passed (record among them) | run 26, signoff |
 
 ## What is open
 
@@ -325,47 +380,49 @@ Nothing fails a sign-off check. These items stand:
 
 - The search can lock on a weaker path. It ranks correlation peaks by
   \|I\| + \|Q\|, which reads a correlation at 1 to 1.41 times its magnitude
-  by its phase, so with a second path of 0.9 at 28 chips after the strongest,
-  at 2 MHz with noise of rms 1.5, 7 of 55 frames locked on the later path, in
-  the model and on the RTL alike. FREQ_WORD stayed within 14 LSB and the model
-  decoded each header, but T0, the stream and the estimate are then 28 chips
-  later than the case expects, and `make loop-rtl` and `make loop-rtl-probe`
-  fail on those frames. The fix (a closer magnitude for the window maximum)
-  would change the detector and the loop's timing and has not been worked
-  through (runs/frequency_sweep.rst, Release 1.2 loop on the RTL;
+  by its phase. In the model's sweep of release 1.4 at Nsync 12, with both
+  paths at random phases, 308 of 1,364 frames with a second path of 0.9
+  (22.6%), 111 of 1,364 with 0.8 (8.1%) and 2 of 1,364 with 0.7 were found at
+  the second path's SFD. On the RTL, `make loop-rtl` found 3 of 408 frames and
+  `make loop-rtl-probe` 6 of 204 there, as the model did. FREQ_WORD stays
+  within its bound on every such frame, but T0, the stream and the estimate
+  then follow the second path, and both make targets fail on those frames.
+  A closer magnitude for the window maximum would rank such paths by
+  amplitude; it changes the detector and has not been worked through
+  (runs/frequency_sweep.rst, Release 1.4 loop and Release 1.4 loop on the RTL;
   doc/design_review.rst, row 16).
-- Functional margins of the loop (tb/plan.rst, Known weaknesses): on the RTL
-  the worst FREQ_WORD error over the model's worst channels is 21 LSB, 3 LSB
-  inside the bench's 24, from five noise draws on most channels and 50 on the
-  two worst; the RTL's distance from the model grows with the offset (6 LSB
-  of the 8 allowed at 2 MHz); the early-path frame of full_scale ends 16 LSB
-  off at a threshold of 95% of its first peak; mutant 95 is caught through
-  the clock phases of one run. The loop runs on the RTL are make targets,
-  not part of CI or the sign-off. They were run again on release 1.3's RTL
-  and gave the same frames and the same seven misses.
-- Hold buffers: 2,143 meet release 1.1's 2,506 but not the aim of about
-  2,000 ([runs/r22_release.rst](runs/r22_release.rst)). Part of them comes
-  from the balance between core_clk's branch to the clock gates and its
-  branch to the free registers, which turns round between SS and FF: a
-  delay-line flop behind a gate is clocked 54 ps before the register that it
-  feeds at FF and 25 ps after it at SS, so hold buffers land on paths that
-  are critical for setup (runs/r20_power_fixes.rst, Setup;
-  doc/design_review.rst, row 21).
-- Power beyond release 1.3: 3,268 ungated core_clk flops draw 4.95 mW at
-  1.5 uW each against 0.54 uW behind a gate, and the RAKE's gated flops 2.6 mW.
-  Gating the idle groups (the RS decoder's 1.0 mW first) was not taken,
-  because it changes the clocking of several units for at most about 3 mW.
-  The figures rest on run 19's breakdown and the power figures are estimates
-  ([runs/r19_power.rst](runs/r19_power.rst); doc/design_review.rst, row 19).
+- Functional margins of the loop (tb/plan.rst, Known weaknesses). The model's
+  worst noisy error at Nsync 8 is 27 LSB, with a path of 0.9 earlier, beyond
+  the bench's 24 LSB though within the required 32. On the RTL the worst error
+  over the model's worst channels is 21 LSB, at most 2 LSB from the model,
+  from five noise draws on most channels and 50 on the two worst. The loop
+  runs on the RTL are make targets, not part of CI or the sign-off.
+- Hold buffers: 2,049 meet release 1.1's 2,506 but sit just above the aim of
+  about 2,000. Part of them comes from the balance between core_clk's branch
+  to the clock gates and its branch to the free registers, which turns round
+  between SS and FF, so hold buffers land on paths that are critical for
+  setup (runs/r20_power_fixes.rst, Setup; doc/design_review.rst, row 21).
+- Margins: func hold at FF is 6.5 ps, on the port path from dm_chip_ready,
+  where the flow's ECO stage read 8.0 ps against its target of 8 ps. func
+  setup at SS is 1.2 ps above the ECO stage's target of 30 ps.
+  core_clk's latest arrival leaves 38.1 ps of its 350 ps at SS.
 - DRC beyond the default draw: 15 draws (the default and 14 seeds chosen by
-  scripts/drc_seeds.py) ran the deck on 269 of the die's 315 windows (85.4%)
-  of run 22's GDS, with no marker in a judged rule. The 46 windows left, 39 of
-  them over the eight buffer SRAMs, which the draw seldom takes, were not
-  checked ([runs/r22_release.rst](runs/r22_release.rst)).
-- Margins: core_clk's latest arrival leaves 15.4 ps of its 350 ps at SS
-  (334.6 ps); hold at FF is 8.1 ps in both modes, at the ECO stage's target
-  of 8 ps; func setup at SS is 1.8 ps above the job's bar of 30 ps, which the
-  ECO stage reached with three flop swaps from +25.1 ps.
+  scripts/drc_seeds.py) ran the deck on 270 of the die's 315 windows (85.7%)
+  of run 26's GDS, with no marker in a judged rule. The 45 windows left, 30 of
+  them centred over an SRAM macro, which the draw seldom takes, were not
+  checked ([runs/r26_release.rst](runs/r26_release.rst)).
+- Power beyond release 1.3: 3,268 ungated core_clk flops drew 4.95 mW in run
+  19's breakdown, at 1.5 uW each against 0.54 uW behind a gate, and the RAKE's
+  gated flops 2.6 mW. Gating the idle groups (the RS decoder's 1.0 mW first)
+  was not taken, because it changes the clocking of several units for at most
+  about 3 mW. No breakdown was made of release 1.4; the figures are estimates
+  ([runs/r19_power.rst](runs/r19_power.rst); doc/design_review.rst, row 19).
+- Limits of the repairs that the interface states: the chip port and the
+  estimate port each hold up to 255 owed abort beats, and a frame beyond that
+  gives no stream; the crossings' settle waits after a reset assume running
+  clocks with hclk at 250 MHz (*Nidd-CMSRX specification*, Clock-domain
+  crossings). The status_trace run reads STATUS in bursts, so a wrong state
+  shorter than the gap between two reads can pass it unseen.
 - The ECO stage only swaps flavours, which need no placement or routing. An
   ECO that adds or resizes cells (hold buffers, larger flops) would need
   incremental routing; one such attempt was dropped when the detailed router
@@ -384,8 +441,8 @@ Nothing fails a sign-off check. These items stand:
   activity and propagates it through the logic, which reads run 19's routed
   database 9.7 mW above the sign-off, nearly all in combinational logic. It
   served only to compare stages.
-- The synthesized count is 18% over the planned 50,000 cells even at four
-  fingers, the lowest setting.
+- The synthesized count (59,335) is 19% over the planned 50,000 cells even at
+  four fingers, the lowest setting.
 
 ## Layout of the repository
 
@@ -417,9 +474,10 @@ fakeram7_128x64.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs: the model self-test, the cases against their generator, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan targets, and signoff's lock, design, bench, coverage and mutant checks. It ends with a line `N passed, M failed`. |
-| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (1 h 15 min in run 22; 3 h 4 min in run 13, on a shared machine) |
+| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (1 h 17 min in run 26; 3 h 4 min in run 13, on a shared machine) |
 | `make views`, `make check-views`, `make check-views-self-test` | The hand-off views from the final database into build/views, their readback against the flat netlist, and the readback shown failing on damaged views |
 | `make bench` | The twelve bench runs in Verilator, locally |
+| `make bench-repairs`, `make check-status-sync` | The bench runs of the repairs of release 1.4 that are not among the twelve, and the status crossing's unit bench under Icarus Verilog (both also in `make ci`) |
 | `make check-model`, `make check-cases` | Model self-test; regenerate the cases and compare |
 | `make loop-rtl`, `make loop-rtl-probe` | The frequency loop on the RTL: frames for chosen two-path channels made by the cases' generator, run through the model and the Verilator bench, FREQ_WORD of each tabulated beside the model's (runs/frequency_sweep.rst, runs/loop_rtl.csv); both fail on the open item above |
 | `python3 scripts/power_breakdown.py --odb ... --instances ... --json ... --out ...` | The power of a signed-off build by group, unit, cell class, Vt flavour and clock gate, from the sign-off's outputs (runs/r22_power.rst gives the full command); `scripts/power_compare.py --before A.json --after B.json --out F.md` sets two side by side |
