@@ -16,8 +16,10 @@ PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`.
 signoff/pending is empty and there is no tb/pending. Every figure below comes
 from run 26 unless it names another run
 ([runs/r26_release.rst](runs/r26_release.rst)). The commits after ee0fea1
-change no design, flow, constraint, test or sign-off file: they add the
-records and the documents. Release 1.4 mends nine functional faults of
+change no design, flow, constraint, testbench, case or sign-off configuration
+file: they add the records and the documents, and empty signoff/pending,
+whose one row (core_clk's latest arrival, a miss of run 24) run 26 closed.
+Release 1.4 mends nine functional faults of
 release 1.3 at the same registers, ports, port timing, pins, outline and
 macro places, and draws 52.8 mW at TT on the workload run (an estimate). The
 functional weaknesses that stand are listed under "What is open"; the main one
