@@ -498,7 +498,10 @@ holds it equal to the one just built.
      - The same, for min analysis, with each output's earliest path
    * - cmsrx.v
      - Netlist without supplies or physical cells, for gate-level simulation
-       and flat timing
+       and flat timing. In a four-state simulation, give send_toggle,
+       ack_toggle and the synchronizer stages of u_status_sync any value while
+       rst_n is low. They have no reset, and from an unknown start the status
+       registers read unknown.
    * - cmsrx_pg.v
      - Netlist with supplies and every cell, for LVS of the top
    * - cmsrx_SS.spef, cmsrx_FF.spef

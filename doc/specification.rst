@@ -489,10 +489,12 @@ A frame is found with this accuracy when at least eight of its SYNC
 repetitions end after the first 128 chips of the search. With three to seven
 such repetitions it is still found at its SFD, with the larger error that fewer
 updates leave (10 LSB at 2 MHz with three, on one clean path in the reference
-model). With two or fewer it is missed. This matters for a frame that follows
-another closely: after a frame with L = 0 the search starts when the header is
-decoded, and a SYNC that follows at once then loses its repetitions up to that
-point and the 128 chips after it.
+model). With two or fewer it is missed, or, with the loop on, a later
+repetition of the CES may be taken for its SFD: the frame is then counted
+there, with FREQ_WORD far from the offset, and its header fails. This matters
+for a frame that follows another closely: after a frame with L = 0 the search
+starts when the header is decoded, and a SYNC that follows at once then loses
+its repetitions up to that point and the 128 chips after it.
 
 At the SFD the detector gives sfd_found (one cycle), sfd_index = T0 and
 stream_phase, the value of acc for chip T0 + 1 - 32, which is the phase of chip
@@ -840,8 +842,10 @@ from before the reset or from power-up can still be in flight, which is longer
 than a round trip through both synchronizers with hclk at 250 MHz. The status
 side waits 31 core cycles and the configuration side 3 hclk cycles. Its first
 bundle after the wait sets the toggle to 0, so the toggle has a known value
-from then on. The receiving side follows the toggle in its own reset without
-loading. The core starts its request toggle at 0 in reset and changes it once
+from then on, whatever its value at power-up. A four-state simulation of the
+netlist from an unknown start needs the status toggles and their synchronizer
+stages given a value in reset (*Nidd-CMSRX integration*, Views). The receiving
+side follows the toggle in its own reset without loading. The core starts its request toggle at 0 in reset and changes it once
 the hclk side has seen that value, so the request is not lost in a short reset.
 
 Resets
