@@ -317,7 +317,15 @@ threshold in SYNC_THRESH (4096 after reset).
 In search, after the first 128 chips, the first chip n with m[n] at or above
 the threshold opens a peak window of 128 chips (n to n + 127), one whole
 repetition, so that it holds the strongest path whichever path crossed the
-threshold first. Its maximum, the earliest on ties, is the first peak
+threshold first. The window ranks its chips by
+
+::
+
+   r[n] = max(u, u - floor(u / 8) + floor(v / 2))
+   u = max(|Ca_I[n]|, |Ca_Q[n]|),  v = min(|Ca_I[n]|, |Ca_Q[n]|)
+
+which reads a correlation at 0.970 to 1.008 times its magnitude, whatever its
+phase. The chip of the largest r, the earliest on ties, is the first peak
 p\ :sub:`0`. Each next repetition's peak is the single chip
 p\ :sub:`k` = p\ :sub:`k-1` + 128, the same path one repetition later, and
 C\ :sub:`k` = Ca[p\ :sub:`k`]. If m[p\ :sub:`k`] is below the threshold, the
@@ -325,17 +333,16 @@ detector unlocks and frame control starts a new search. Because the peak
 never moves from one path to another, two paths a few chips apart, whose m
 change places as the loop turns their phases, cannot make the angle jump.
 
-m reads a correlation at 1 to 1.41 times its magnitude, depending on its phase,
-so the first peak is the path of the largest m, which is not always the
-strongest path. Of two paths whose correlations lie at different phases, the
-weaker one can have the larger m if it is more than 0.71 of the stronger. The
-search then locks on that path, and the estimate shows the strongest path
-d taps before or after tap 32. With a path of 0.9 at 28 chips after the
-strongest and noise of rms 1.5, 7 of 55 frames at 2 MHz and none of 55 at
--1 MHz locked on the later path on the RTL and in the reference model alike,
-each with FREQ_WORD within 14 LSB of the offset and, in the model, a correct
-header (run records, Frequency loop over two-path channels). This is an open
-weakness of the search.
+m reads a correlation at 1 to 1.41 times its magnitude, depending on its
+phase, which serves the threshold but would let a weaker path at another phase
+win the window whenever it is more than 0.71 of the stronger. r narrows that
+to 0.962: a weaker path wins only if its correlation, with the sidelobes of
+the other path and the noise added, comes within 4% of the strongest. In the
+reference model's sweep of two-path channels at random phases (run records,
+Frequency loop over two-path channels), 3 of 2,728 frames with a second path
+of 0.9 and none with 0.8 or less were found at the second path's SFD, all with
+noise and the second path 27 to 31 chips away. The search then locks on that
+path, and the estimate shows the strongest path d taps before or after tap 32.
 
 Note that the first half of a128 is -a64, the header's spreading sequence, so a
 search that starts inside a header (after an overflow, for example) sees

@@ -39,7 +39,7 @@ def error(point):
     if found is None:
         return None
     sfds = [LEAD + tap + frame.ces_start - 1 for tap in taps]
-    return found[1] - int(round(offset_hz / channel.CHIP_RATE * 2 ** 20)), found[0] in sfds
+    return found[1] - int(round(offset_hz / channel.CHIP_RATE * 2 ** 20)), found[0] in sfds, found[0] == sfds[1]
 
 
 def main():
@@ -96,6 +96,17 @@ def main():
     print()
     print("Frames without an SFD: %d of %d. Frames found away from every path's SFD: %d." % (
         len(missed), len(points), len(away)))
+    print()
+    print("Frames found at the second path's SFD, of each Nsync and amplitude's %d:" % (
+        len(points) // (len(NSYNC) * len(AMPLITUDES))))
+    print()
+    for nsync in NSYNC:
+        counts = []
+        for amplitude in AMPLITUDES:
+            second = sum(1 for point, result in zip(points, results)
+                         if result is not None and result[2] and point[4] == nsync and point[0] == amplitude)
+            counts.append("%.1f: %d" % (amplitude, second))
+        print("- Nsync %d: %s" % (nsync, ", ".join(counts)))
     for point in missed:
         print("  missed: amplitude %.1f, delay %+d, offset %.2f MHz, noise %.1f, Nsync %d" % point[:5],
               file=sys.stderr)

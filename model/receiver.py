@@ -178,6 +178,17 @@ def predicted_advance(increment, previous):
     return advance >> 1
 
 
+def peak_rank(real, imaginary):
+    """Magnitude of a correlation that ranks the search window's chips.
+
+    max(|I|, |Q|) + max(0, min(|I|, |Q|) / 2 - max(|I|, |Q|) / 8), truncated, which reads a
+    correlation at 0.970 to 1.008 times its magnitude whatever its phase.
+    """
+    larger = max(abs(real), abs(imaginary))
+    smaller = min(abs(real), abs(imaginary))
+    return max(larger, larger - (larger >> 3) + (smaller >> 1))
+
+
 def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True, latency=25):
     """Run the sync search on valid chips from start until an SFD.
 
@@ -236,14 +247,16 @@ def search(i, q, start=0, stop=None, thresh=4096, loop_shift=1, loop_enable=True
             value = complex(half_i[k], half_q[k])
             magnitude = abs(corr_i[k]) + abs(corr_q[k])
 
-            # Search window of one repetition from the first chip at the threshold
+            # Search window of one repetition from the first chip at the threshold, ranked by a
+            # magnitude that hardly depends on the phase
             if peak is None:
                 if window is None:
                     if magnitude < thresh:
                         continue
                     window = n + 127
-                if best is None or magnitude > best[0]:
-                    best = (magnitude, n)
+                rank = peak_rank(int(corr_i[k]), int(corr_q[k]))
+                if best is None or rank > best[0]:
+                    best = (rank, n)
                 if n == window:
                     peak = best[1]
                 continue

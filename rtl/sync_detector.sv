@@ -53,12 +53,13 @@ module sync_detector (
   logic [15:0] window_end;
   logic [15:0] next_peak;
 
-  // Stage A: magnitude, first CORDIC step and window flags
+  // Stage A: magnitude, rank, first CORDIC step and window flags
   logic               a_valid;
   logic [15:0]        a_index;
   logic               a_restart;
   logic [7:0]         a_stamp;
   logic [15:0]        a_magnitude  [2];
+  logic [15:0]        a_rank       [2];
   logic [15:0]        a_half       [2];
   logic signed [15:0] a_difference [2];
   logic               a_upper      [2];
@@ -75,12 +76,12 @@ module sync_detector (
   logic               b_candidate;
   logic               b_found;
   logic               b_missed;
-  logic [15:0]        b_magnitude;
+  logic [15:0]        b_rank;
   logic [15:0]        b_index;
   logic [7:0]         b_stamp;
 
   // Stage C: the window maximum and the loop sequence
-  logic [15:0] best_magnitude;
+  logic [15:0] best_rank;
   logic [7:0]  best_stamp;
   logic [2:0]  age;
   logic        pending;
@@ -117,6 +118,23 @@ module sync_detector (
     return 16'(real_abs) + 16'(imaginary_abs);
   endfunction
 
+  // max(|I|, |Q|) + max(0, min(|I|, |Q|) / 2 - max(|I|, |Q|) / 8), truncated: 0.970 to 1.008 times
+  // the magnitude of the correlation whatever its phase, so that the search window ranks paths by
+  // amplitude
+  function automatic logic [15:0] rank(input logic signed [14:0] real_part, input logic signed [14:0] imaginary_part);
+    logic [14:0] real_abs;
+    logic [14:0] imaginary_abs;
+    logic [14:0] larger;
+    logic [14:0] smaller;
+    logic [15:0] blend;
+    real_abs = real_part[14] ? 15'(-real_part) : 15'(real_part);
+    imaginary_abs = imaginary_part[14] ? 15'(-imaginary_part) : 15'(imaginary_part);
+    larger = real_abs > imaginary_abs ? real_abs : imaginary_abs;
+    smaller = real_abs > imaginary_abs ? imaginary_abs : real_abs;
+    blend = 16'(larger) - 16'(larger[14:3]) + 16'(smaller[14:1]);
+    return blend > 16'(larger) ? blend : 16'(larger);
+  endfunction
+
   function automatic logic signed [15:0] difference(input logic signed [14:0] real_part, input logic signed [14:0] imaginary_part);
     logic [14:0] real_abs;
     logic [14:0] imaginary_abs;
@@ -150,6 +168,8 @@ module sync_detector (
     a_stamp <= corr_stamp;
     a_magnitude[0] <= magnitude(corr_a0_i, corr_a0_q);
     a_magnitude[1] <= magnitude(corr_a1_i, corr_a1_q);
+    a_rank[0] <= rank(corr_a0_i, corr_a0_q);
+    a_rank[1] <= rank(corr_a1_i, corr_a1_q);
     // A quarter turn by the sign of Q and iteration 0 leave x = |I| + |Q| and |y| = ||I| - |Q||
     for (int chip = 0; chip < 2; chip++) begin
       a_half[chip] <= magnitude(half_i[chip], half_q[chip]);
@@ -175,7 +195,7 @@ module sync_detector (
       end_hit[chip] = a_end[chip] && !a_end_stale;
       spread[chip] = a_difference[chip][15] ? -a_difference[chip] : a_difference[chip];
     end
-    first_beats = a_magnitude[0] > best_magnitude;
+    first_beats = a_rank[0] > best_rank;
 
     member[0] = 1'b0;
     member[1] = 1'b0;
@@ -231,7 +251,7 @@ module sync_detector (
       endcase
     end
 
-    pick_second = member[1] && (!member[0] || a_magnitude[1] > a_magnitude[0]);
+    pick_second = member[1] && (!member[0] || a_rank[1] > a_rank[0]);
     candidate = (member[0] || member[1]) && !found && !missed;
   end
 
@@ -268,7 +288,7 @@ module sync_detector (
     b_candidate <= candidate;
     b_found <= found;
     b_missed <= missed;
-    b_magnitude <= a_magnitude[pick_second];
+    b_rank <= a_rank[pick_second];
     b_index <= {a_index[15:1], pick_second};
     b_stamp <= a_stamp;
     candidate_x <= a_half[pick_second][14:0];
@@ -282,13 +302,13 @@ module sync_detector (
   assign peak_found = b_valid && b_found && !take_last;
   assign peak_missed = b_valid && b_missed && !take_last;
 
-  // Keep the earliest maximum of the search window, then each repetition's peak
-  assign take_window = b_valid && b_candidate && !b_open && b_magnitude > best_magnitude;
+  // Keep the earliest maximum of the search window by rank, then each repetition's peak
+  assign take_window = b_valid && b_candidate && !b_open && b_rank > best_rank;
   assign take = take_window || (b_valid && b_open) || peak_found;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      best_magnitude <= b_magnitude;
+      best_rank <= b_rank;
       peak_index <= b_index;
       best_stamp <= b_stamp;
     end
