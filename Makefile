@@ -40,7 +40,7 @@ bench: build/bench/Vcmsrx_tb
 
 # Bench runs beyond the sign-off's twelve
 REPAIR_RUNS := throughput adc_pause short_sync close_paths status_trace loop_pause early_unlock queued_estimates \
-  queued_streams late_stream
+  queued_streams late_stream strongest_path
 
 .PHONY: bench-repairs
 bench-repairs: build/bench/Vcmsrx_tb
@@ -52,8 +52,9 @@ bench-repairs: build/bench/Vcmsrx_tb
 	done; echo "$$(( $(words $(REPAIR_RUNS)) - fail )) passed, $$fail failed"; test $$fail -eq 0
 
 # The frequency loop on the RTL over chosen two-path channels (runs/frequency_sweep.rst): the taps that
-# showed the release 1.1 fault, and the worst tap of every row of the model's release 1.4 table at its Nsync
-LOOP_RTL_CHANNELS = --channel 0.8:-11 --channel 0.8:-13 --channel 0.8:-15 --sweep-table runs/frequency_sweep.rst
+# showed the release 1.1 fault, and the worst tap of every row of the model's window rank table at its Nsync
+LOOP_RTL_CHANNELS = --channel 0.8:-11 --channel 0.8:-13 --channel 0.8:-15 --sweep-table runs/frequency_sweep.rst \
+  --table-label "window rank"
 loop-rtl: build/bench/Vcmsrx_tb
 	mkdir -p build/loop_rtl
 	$(PYTHON) scripts/loop_rtl.py $(LOOP_RTL_CHANNELS) --draws 5 --jobs $(THREADS) --work build/loop_rtl \

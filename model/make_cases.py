@@ -840,9 +840,107 @@ def late_stream():
     return case
 
 
+def first_peaks(frame):
+    """|Ca_I| + |Ca_Q| of each path's first whole SYNC repetition, on the frame alone without noise.
+
+    Before the window closes fw is 0, so the search correlates with acc 0 from its start.
+    """
+    received = channel.multipath(rotate(frame.chips, frame.start), frame.taps)
+    received *= channel.carrier(frame.start + np.arange(len(received)), frame.offset_hz, frame.phase)
+    received *= frame.amplitude / channel.peak_component(received)
+    i, q = channel.quantize(received)
+    out_i, out_q = receiver.derotate(i, q, receiver.chip_phases(len(i), 0, 0))
+    magnitude = np.abs(receiver.correlate(out_i, A128)) + np.abs(receiver.correlate(out_q, A128))
+    return {tap: int(magnitude[tap]) for tap in frame.taps}
+
+
+def strongest_path():
+    case = Case("strongest_path", 32, 0.0, 1.0)
+    case.gap(32)
+    case.fill(1000)
+
+    # Turn the carrier so that the strongest path's first SYNC correlation lies on an axis at the middle of
+    # its 128 chips, and put a second path of 0.9 at 45 degrees from it, where |I| + |Q| reads about 1.27
+    # times the strongest path's.
+    # The search window must still take the strongest path. The last two frames run with the loop off.
+    plan = [(-2, 1.5e6, 0, 0), (3, -1.0e6, 1, 1), (-9, 2.0e6, 1, 2), (14, 0.5e6, 0, 3),
+            (-27, -0.6e6, 0, 0), (30, 1.0e6, 1, 1), (-17, 30e3, 0, 2), (6, -30e3, 1, 3)]
+    for number, (distance, offset, noisy, axis) in enumerate(plan):
+        loop_on = number < 6
+        if number == 6:
+            case.config(LOOP_CFG, 0x001)
+        start = case.position
+        case.fill(1500)
+        middle = STRONGEST + 63.5
+        phase = start_phase(case, axis * np.pi / 2 - 2 * np.pi * offset / channel.CHIP_RATE * middle, offset)
+        taps = {STRONGEST: 1.0, STRONGEST + distance: 0.9 * np.exp(1j * np.pi / 4)}
+        frame = case.frame(0, taps, offset_hz=offset, phase=phase, flags=0 if loop_on else LOOP_OFF)
+        if not noisy:
+            case.silent.append((start, frame.end + 2 * STRONGEST))
+
+        # Check that |I| + |Q| favours the second path
+        peaks = first_peaks(frame)
+        second = peaks[STRONGEST + distance]
+        assert second > 1.2 * peaks[STRONGEST], "peaks %d at the strongest path, %d at the second" % (
+            peaks[STRONGEST], second)
+    tail(case)
+    case.replay = replay_strongest
+    return case
+
+
+def replay_strongest(folder, report):
+    """Replay a case whose frames must each be found at the SFD of the strongest path."""
+    lane_i, lane_q, frames, events = replay.load(folder)
+    i = lanes.unpack(lane_i)
+    q = lanes.unpack(lane_q)
+    valid_words = np.cumsum([bool(word & lanes.VALID_BIT) for word in lane_i])
+    failures = 0
+    position = 0
+    for number, record in enumerate(frames):
+        t0, fw_expected = record[0], int(receiver.signed(record[1], 32))
+        label = "  frame %d:" % (number + 1)
+
+        # Search from the last frame's end, or from the last configuration write before the frame
+        thresh, loop_shift, loop_enable, written = replay.configuration(events, record[10])
+        if written is not None:
+            position = max(position, 2 * int(valid_words[written]))
+        found = receiver.search(i, q, start=position, stop=min(len(i), t0 + 4096), thresh=thresh,
+                                loop_shift=loop_shift, loop_enable=loop_enable)
+        if found is None or found[0] != t0:
+            report("%s SFD expected at %d, found %s" % (label, t0, found and found[0]))
+            failures += 1
+            position = t0 + 1 - receiver.PRE + receiver.HEADER_END + replay.DECODE_ALLOWANCE
+            continue
+        _, fw, stream_phase = found
+        origin = t0 + 1 - receiver.PRE
+        report("%s T0 %d, fw %d (expected %d)" % (label, t0, fw, fw_expected))
+        tolerance = replay.FREQUENCY_TOLERANCE if loop_enable else 0
+        if abs(fw - fw_expected) > tolerance:
+            report("%s frequency word off by %d" % (label, fw - fw_expected))
+            failures += 1
+
+        # Both paths lead the estimate, and the header decodes
+        stream = receiver.Stream.from_samples(i, q, origin, stream_phase, fw, receiver.HEADER_END + 256)
+        estimate_i, estimate_q = receiver.estimate(stream)
+        taps = [(record[13] >> (8 * k)) & 0x7F for k in range(4) if (record[13] >> (8 * k)) & 0x80]
+        largest = np.argsort(-(np.abs(estimate_i) + np.abs(estimate_q)), kind="stable")[:len(taps)].tolist()
+        if sorted(largest) != sorted(taps):
+            report("%s estimate taps %s, expected %s" % (label, largest, taps))
+            failures += 1
+        for finger_count in (8, 4):
+            (info, corrected, uncorrectable), _, _ = receiver.decode_header(stream, finger_count)
+            if receiver.header_beats(info, corrected, uncorrectable) != record[3:8]:
+                report("%s F=%d header not decoded (%d corrected, uncorrectable %d)" % (
+                    label, finger_count, corrected, uncorrectable))
+                failures += 1
+        position = origin + receiver.HEADER_END + replay.DECODE_ALLOWANCE
+    return failures
+
+
 BUILDERS = [workload, throughput, core_reset, bus_reset, lane_phases, backpressure, overflow,
             bad_header, spread, full_scale, slow_estimate, phase_drift, adc_pause, short_sync, close_paths,
-            status_trace, loop_pause, early_unlock, queued_estimates, queued_streams, late_stream]
+            status_trace, loop_pause, early_unlock, queued_estimates, queued_streams, late_stream,
+            strongest_path]
 
 
 def main():
