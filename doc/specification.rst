@@ -322,10 +322,11 @@ threshold first. The window ranks its chips by
 ::
 
    r[n] = max(u, u - floor(u / 8) + floor(v / 2))
-   u = max(|Ca_I[n]|, |Ca_Q[n]|),  v = min(|Ca_I[n]|, |Ca_Q[n]|)
+   u = max(s(Ca_I[n]), s(Ca_Q[n])),  v = min(s(Ca_I[n]), s(Ca_Q[n]))
 
-which reads a correlation at 0.970 to 1.008 times its magnitude, whatever its
-phase. The chip of the largest r, the earliest on ties, is the first peak
+with s(x) = x for x >= 0 and -x - 1 for x < 0, the bitwise complement, which
+spares the carry of a negation. r reads a correlation at 0.970 to 1.008 times
+its magnitude, whatever its phase. The chip of the largest r, the earliest on ties, is the first peak
 p\ :sub:`0`. Each next repetition's peak is the single chip
 p\ :sub:`k` = p\ :sub:`k-1` + 128, the same path one repetition later, and
 C\ :sub:`k` = Ca[p\ :sub:`k`]. If m[p\ :sub:`k`] is below the threshold, the

@@ -181,11 +181,13 @@ def predicted_advance(increment, previous):
 def peak_rank(real, imaginary):
     """Magnitude of a correlation that ranks the search window's chips.
 
-    max(|I|, |Q|) + max(0, min(|I|, |Q|) / 2 - max(|I|, |Q|) / 8), truncated, which reads a
-    correlation at 0.970 to 1.008 times its magnitude whatever its phase.
+    With each part taken as itself if non-negative and as its complement (-x - 1) if negative,
+    max(u, u - u // 8 + v // 2) of the larger part u and the smaller v reads a correlation at 0.970
+    to 1.008 times its magnitude whatever its phase.
     """
-    larger = max(abs(real), abs(imaginary))
-    smaller = min(abs(real), abs(imaginary))
+    sizes = [x if x >= 0 else -x - 1 for x in (real, imaginary)]
+    larger = max(sizes)
+    smaller = min(sizes)
     return max(larger, larger - (larger >> 3) + (smaller >> 1))
 
 

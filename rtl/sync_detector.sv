@@ -118,29 +118,22 @@ module sync_detector (
     return 16'(real_abs) + 16'(imaginary_abs);
   endfunction
 
-  // max(|I|, |Q|) + max(0, min(|I|, |Q|) / 2 - max(|I|, |Q|) / 8), truncated: 0.970 to 1.008 times
-  // the magnitude of the correlation whatever its phase, so that the search window ranks paths by
-  // amplitude. Both orders are summed and compared beside the choice of the larger part, which keeps
-  // the comparisons off the adders' path.
+  // max(u, u - u/8 + v/2) of the larger and smaller part, truncated: 0.970 to 1.008 times the
+  // magnitude of the correlation whatever its phase, so that the search window ranks paths by
+  // amplitude. A negative part is taken as its complement, which keeps the carry of a negation off
+  // the path, and the blend's win is decided beside its adder.
   function automatic logic [15:0] rank(input logic signed [14:0] real_part, input logic signed [14:0] imaginary_part);
-    logic [14:0] real_abs;
-    logic [14:0] imaginary_abs;
-    logic [15:0] real_blend;
-    logic [15:0] imaginary_blend;
-    logic        real_larger;
-    logic        real_blend_wins;
-    logic        imaginary_blend_wins;
-    real_abs = real_part[14] ? 15'(-real_part) : 15'(real_part);
-    imaginary_abs = imaginary_part[14] ? 15'(-imaginary_part) : 15'(imaginary_part);
-    real_larger = real_abs > imaginary_abs;
-    real_blend = 16'(real_abs) - 16'(real_abs[14:3]) + 16'(imaginary_abs[14:1]);
-    imaginary_blend = 16'(imaginary_abs) - 16'(imaginary_abs[14:3]) + 16'(real_abs[14:1]);
-    real_blend_wins = imaginary_abs[14:1] >= 14'(real_abs[14:3]);
-    imaginary_blend_wins = real_abs[14:1] >= 14'(imaginary_abs[14:3]);
-    if (real_larger)
-      return real_blend_wins ? real_blend : 16'(real_abs);
-    else
-      return imaginary_blend_wins ? imaginary_blend : 16'(imaginary_abs);
+    logic [14:0] real_size;
+    logic [14:0] imaginary_size;
+    logic [14:0] larger;
+    logic [14:0] smaller;
+    logic [15:0] blend;
+    real_size = real_part[14] ? ~real_part : real_part;
+    imaginary_size = imaginary_part[14] ? ~imaginary_part : imaginary_part;
+    larger = real_size > imaginary_size ? real_size : imaginary_size;
+    smaller = real_size > imaginary_size ? imaginary_size : real_size;
+    blend = 16'(larger) - 16'(larger[14:3]) + 16'(smaller[14:1]);
+    return smaller[14:1] >= 14'(larger[14:3]) ? blend : 16'(larger);
   endfunction
 
   function automatic logic signed [15:0] difference(input logic signed [14:0] real_part, input logic signed [14:0] imaginary_part);
