@@ -59,7 +59,7 @@ module sync_detector (
   logic               a_restart;
   logic [7:0]         a_stamp;
   logic [15:0]        a_magnitude  [2];
-  logic [15:0]        a_rank       [2];
+  logic [14:0]        a_rank       [2];
   logic [15:0]        a_half       [2];
   logic signed [15:0] a_difference [2];
   logic               a_upper      [2];
@@ -76,12 +76,12 @@ module sync_detector (
   logic               b_candidate;
   logic               b_found;
   logic               b_missed;
-  logic [15:0]        b_rank;
+  logic [14:0]        b_rank;
   logic [15:0]        b_index;
   logic [7:0]         b_stamp;
 
   // Stage C: the window maximum and the loop sequence
-  logic [15:0] best_rank;
+  logic [14:0] best_rank;
   logic [7:0]  best_stamp;
   logic [2:0]  age;
   logic        pending;
@@ -122,7 +122,7 @@ module sync_detector (
   // magnitude of the correlation whatever its phase, so that the search window ranks paths by
   // amplitude. A negative part is taken as its complement, which keeps the carry of a negation off
   // the path, and the blend's win is decided beside its adder.
-  function automatic logic [15:0] rank(input logic signed [14:0] real_part, input logic signed [14:0] imaginary_part);
+  function automatic logic [14:0] rank(input logic signed [14:0] real_part, input logic signed [14:0] imaginary_part);
     logic [14:0] real_size;
     logic [14:0] imaginary_size;
     logic [14:0] larger;
@@ -133,7 +133,7 @@ module sync_detector (
     larger = real_size > imaginary_size ? real_size : imaginary_size;
     smaller = real_size > imaginary_size ? imaginary_size : real_size;
     blend = 16'(larger) - 16'(larger[14:3]) + 16'(smaller[14:1]);
-    return smaller[14:1] >= 14'(larger[14:3]) ? blend : 16'(larger);
+    return smaller[14:1] >= 14'(larger[14:3]) ? blend[14:0] : larger;
   endfunction
 
   function automatic logic signed [15:0] difference(input logic signed [14:0] real_part, input logic signed [14:0] imaginary_part);
