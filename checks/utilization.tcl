@@ -48,10 +48,11 @@ if {[dict get $count macros] != 10} { finish 0 "[dict get $count macros] macros,
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 if {$core_area <= 0} { finish 0 "the core area is empty" }
-set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
+# Judge cells and macros over the core, the architecture's measure
+set used [expr {[dict get $area cells] + [dict get $area macros]}]
 set share [expr {100.0 * $used / $core_area}]
 puts [format "  core   %.3f x %.3f um, %.1f um2" [expr {[$core dx] / double($units)}] \
   [expr {[$core dy] / double($units)}] $core_area]
-puts [format "  without taps %.2f%%" [expr {100.0 * ($used - [dict get $area taps]) / $core_area}]]
+puts [format "  with taps %.2f%%" [expr {100.0 * ($used + [dict get $area taps]) / $core_area}]]
 finish [expr {abs($share - $target) <= $tolerance}] \
-  [format "cells, taps and macros %.2f%% of the core (%.0f%% within %.1f)" $share $target $tolerance]
+  [format "cells and macros %.2f%% of the core (%.0f%% within %.1f)" $share $target $tolerance]
