@@ -291,3 +291,43 @@ something.
      - 0
      - cells 9,537 (signoff), die 30,160
      - r26_release.rst
+   * - 27
+     - 990e668 (window rank, first form), clean clone, THREADS=8, stopped after the tree
+     - clock tree
+     - -85.7 before repair, -0.001 after (a_rank)
+     - -6,600.5 before repair
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+     - r30_release.rst
+   * - 28
+     - 8867140 (window rank, both blends), make signoff THREADS=8
+     - GDS, own checks, sign-off (SIGNOFF FAIL: rtl, clocks)
+     - +30.7 (func, SS)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - cells 9,721 (signoff), die 30,160
+     - r30_release.rst
+   * - 29
+     - dadbb8f (complemented rank, clock nets on M4 to M7), make signoff THREADS=8
+     - GDS, own checks, sign-off (SIGNOFF FAIL: rtl)
+     - +30.4 (func, SS)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - cells 9,645 (signoff), die 30,160
+     - r30_release.rst
+   * - 30
+     - fde7a23 (rank in 15 bits), make signoff THREADS=8
+     - GDS, own checks, views, sign-off (SIGNOFF FAIL: clocks, slew at TT on one leaf, listed in signoff/pending)
+     - +30.9 (func, SS)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - cells 9,688 (signoff), die 30,160
+     - r30_release.rst

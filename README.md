@@ -13,17 +13,23 @@ beside it (run 26, 1 h 17 min) gives `SIGNOFF PASS cmsrx: 30 passed; not
 applicable: antenna, levels, faults, record`, every own check passes, and
 `signoff run signoff/cmsrx.toml --release` on the same build gives `SIGNOFF
 PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`.
-signoff/pending is empty and there is no tb/pending. Every figure below comes
-from run 26 unless it names another run
-([runs/r26_release.rst](runs/r26_release.rst)). The commits after ee0fea1
-change no design, flow, constraint, testbench, case or sign-off configuration
-file: they add the records and the documents, and empty signoff/pending,
-whose one row (core_clk's latest arrival, a miss of run 24) run 26 closed.
-Release 1.4 mends nine functional faults of
-release 1.3 at the same registers, ports, port timing, pins, outline and
-macro places, and draws 52.8 mW at TT on the workload run (an estimate). The
-functional weaknesses that stand are listed under "What is open"; the main one
-is that the search can lock on a second path of nearly equal amplitude.
+There is no tb/pending. Every figure below comes from run 26 unless it names
+another run ([runs/r26_release.rst](runs/r26_release.rst)). Release 1.4 mends
+nine functional faults of release 1.3 at the same registers, ports, port
+timing, pins, outline and macro places, and draws 52.8 mW at TT on the
+workload run (an estimate).
+
+**The head of main is a release 1.5 candidate and is not signed off.** Its
+search window ranks chips by a magnitude that hardly depends on the phase, so
+the search no longer locks on a second path of 0.9 at another phase (design
+review, row 16), and its clock nets are routed on M4 to M7. Run 30, a clean
+`make signoff THREADS=8` of commit fde7a23, passes 29 sign-off checks and
+fails clocks: 67.4 ps of clock slew at TT against 60 ps on the ten sinks of
+one leaf. That miss stands in signoff/pending, so the head reads SIGNOFF OPEN.
+The commits after fde7a23 change the utilization check's measure (9450c90)
+and add the records and documents. Runs 27 to 30 are in
+[runs/r30_release.rst](runs/r30_release.rst). Take release 1.4 until a
+candidate is signed off.
 
 <img src="runs/r26_units.png" width="260" alt="cmsrx, final database of run 26, cells coloured by unit">
 
@@ -230,6 +236,7 @@ sign-off check.
 | 1.2.1 | 7f0f7f2 | 19 | SIGNOFF PASS, release bars passed, pending list empty | SRAM clock feed (flow only) |
 | 1.3 | 71fd3fc | 22 | SIGNOFF PASS, release bars passed, pending list empty | power recovery: SRAM clock gates (RTL and flow), BUFx12f leaves (flow); 80.1 to 52.3 mW |
 | 1.4 | ee0fea1 | 26 | SIGNOFF PASS, release bars passed, pending list empty | nine functional repairs (RTL, specification, model, testbench), third correlator clock gate split in four (flow) |
+| 1.5 candidate (not released) | fde7a23 | 30 | SIGNOFF FAIL (clocks: slew at TT on one leaf, in signoff/pending) | window ranked by a phase-independent magnitude (RTL, model, specification, testbench), clock nets on M4 to M7 (flow) |
 
 ## Release 1.2.1
 
@@ -378,21 +385,26 @@ typical-only timing and power views are estimates.
 
 ## What is open
 
-Nothing fails a sign-off check. These items stand:
+Release 1.4 fails no sign-off check, and the release 1.5 candidate at the
+head fails one (the first item). These items stand:
 
-- The search can lock on a weaker path. It ranks correlation peaks by
-  \|I\| + \|Q\|, which reads a correlation at 1 to 1.41 times its magnitude
-  by its phase. In the model's sweep of release 1.4 at Nsync 12, with both
-  paths at random phases, 308 of 1,364 frames with a second path of 0.9
-  (22.6%), 111 of 1,364 with 0.8 (8.1%) and 2 of 1,364 with 0.7 were found at
-  the second path's SFD. On the RTL, `make loop-rtl` found 3 of 408 frames and
-  `make loop-rtl-probe` 6 of 204 there, as the model did. FREQ_WORD stays
-  within its bound on every such frame, but T0, the stream and the estimate
-  then follow the second path, and both make targets fail on those frames.
-  A closer magnitude for the window maximum would rank such paths by
-  amplitude; it changes the detector and has not been worked through
-  (runs/frequency_sweep.rst, Release 1.4 loop and Release 1.4 loop on the RTL;
-  doc/design_review.rst, row 16).
+- Release 1.5 candidate (the head): clock slew at TT on one core_clk leaf,
+  67.4 ps against 60 ps on 10 of 11,696 pins (run 30, signoff/pending). The
+  leaf's 30 sinks span 91 um, beyond what its BUFx12f drives within the limit
+  on M4 to M7. Bounding or splitting such leaves after the tree has not been
+  tried. The release bars, extra DRC draws, power breakdown and views of the
+  candidate were not made.
+- Release 1.4 ranks the search window by \|I\| + \|Q\|, which reads a
+  correlation at 1 to 1.41 times its magnitude, and the search finds 608 of
+  2,728 frames with a second path of 0.9 at random phases at that path's SFD
+  in the model's sweep. T0, the stream and the estimate then follow the
+  second path (doc/design_review.rst, row 16).
+- The candidate's window ranks chips by r, which reads a correlation at 0.970
+  to 1.008 times its magnitude. With sidelobes and noise, 3 of the same 2,728
+  frames, with the second path 27 to 31 chips away, are still found at that
+  path's SFD. The strongest_path run does not probe r's own limit
+  (runs/frequency_sweep.rst, Release 1.5 window rank; tb/plan.rst, Known
+  weaknesses).
 - Functional margins of the loop (tb/plan.rst, Known weaknesses). The model's
   worst noisy error at Nsync 8 is 27 LSB, with a path of 0.9 earlier, beyond
   the bench's 24 LSB though within the required 32. On the RTL the worst error
