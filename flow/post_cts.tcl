@@ -222,6 +222,10 @@ foreach lane {i q} {
   }
 }
 
+# Hold every clock leaf within 40 um of its driver (clock_leaves.tcl)
+source $::env(CMSRX_FLOW)/clock_leaves.tcl
+split_clock_leaves 40
+
 # Tie the new cells' supplies, then keep repair off the delay buffers
 # global_connect skips cells marked do-not-touch, so the mark comes after it.
 global_connect
@@ -256,3 +260,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 detailed_placement
 check_placement -verbose
+
+# Judge the leaves' reach once legal: the split's 40 um, and 5 um for the
+# moves of legalization and repair
+check_clock_leaves 45
