@@ -7,7 +7,9 @@
 # driver, and its slew at TT was 67 ps once routed on M4 to M7. Across that
 # run's leaves the routed slew at TT grew with the reach from driver to
 # farthest sink: 39 ps at 26 um, 42 ps at 47 um, 54 ps at 55 um, 67 ps at
-# 60 um. Every leaf is therefore held within a reach of 40 um.
+# 60 um. Every leaf is therefore held within a reach of 45 um once placed.
+# The tree hook cuts leaves to a reach of 30 um, which leaves 15 um for the
+# legalization of the moved and new buffers in their crowded centres.
 #
 # A leaf here is a clock net that clocks at least one register, latch or
 # macro. A leaf driven by a buffer beyond its reach is cut in two along its longer side, at the

@@ -222,9 +222,9 @@ foreach lane {i q} {
   }
 }
 
-# Hold every clock leaf within 40 um of its driver (clock_leaves.tcl)
+# Hold every clock leaf within 30 um of its driver (clock_leaves.tcl)
 source $::env(CMSRX_FLOW)/clock_leaves.tcl
-split_clock_leaves 40
+split_clock_leaves 30
 
 # Tie the new cells' supplies, then keep repair off the delay buffers
 # global_connect skips cells marked do-not-touch, so the mark comes after it.
@@ -261,6 +261,6 @@ report_tns -digits 1
 detailed_placement
 check_placement -verbose
 
-# Judge the leaves' reach once legal: the split's 40 um, and 5 um for the
-# moves of legalization and repair
+# Judge the leaves' reach once legal: the split's 30 um, and 15 um for the
+# moves of legalization and repair (a moved leaf buffer went 11 um in run 31)
 check_clock_leaves 45
