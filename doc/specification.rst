@@ -1054,13 +1054,15 @@ and 10 ps of hold uncertainty.
 
 The core_clk tree starts at its pin at the centre of the north edge and must
 reach the far corner within 350 ps of insertion delay, with at most 80 ps of
-skew. The leaf buffers are BUFx12f. The clock gates of the SRAM macros are
-taken off before the tree is built and are hung on the register tree after
-it, one branch above the branch that feeds the registers nearest the macro: a
-BUFx24 beside that branch's driver carries the wire to the macro's clock gate,
-which is placed at the macro's clock pin. Every SRAM input needs 50 ps of
-hold, so clocking the macro from above its registers' leaves saves hold
-buffers on its pins.
+skew. The leaf buffers are BUFx12f. No clock pin of a register or SRAM lies
+more than 45 um from the buffer or gate that drives its leaf, which keeps the
+clock slew at the registers within 60 ps at TT. The clock gates of the SRAM
+macros are taken off before the tree is built and are hung on the register
+tree after it, one branch above the branch that feeds the registers nearest
+the macro: a BUFx24 beside that branch's driver carries the wire to the
+macro's clock gate, which is placed at the macro's clock pin. Every SRAM input
+needs 50 ps of hold, so clocking the macro from above its registers' leaves
+saves hold buffers on its pins.
 
 Each lane clock gets a separate short tree to its capture flops. At SS and at
 FF its insertion delay must stay within 120 ps, the arrival spread across the

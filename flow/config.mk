@@ -78,7 +78,9 @@ export CMSRX_SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
 # The tree is estimated on M5, where its trunks route, and built from large
 # SLVT buffers with no non-default rule, because repair after a tree with
 # rules can stop on ODB-0445. Leaf clusters of up to 30 sinks within 60 um
-# take a level out of the largest gated trees. Their leaf buffers are
+# take a level out of the largest gated trees. The builder does not hold its
+# leaves to that diameter, so the tree hook cuts them to a reach of 30 um
+# (clock_leaves.tcl). Their leaf buffers are
 # BUFx12f, which has a BUFx24's input capacitance and half its output
 # stage, so it drives a cluster's 30 fF sooner and at lower internal power.
 export LAYER_PARASITICS_FILE = $(CMSRX_FLOW)/parasitics.tcl
