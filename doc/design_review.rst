@@ -10,7 +10,7 @@ revised plan. Row 15 was found after release 1.1, when the reference model was
 swept over two-path channels. Its fix was worked through the model before the
 RTL changed and has had no independent review. Rows 1 to 15 were fixed in the plan, and no fix relaxes a
 target. Row 16 was found after release 1.2, when the frequency loop ran on the RTL over the worst channels of
-the model's sweep, and is fixed in the RTL of the release 1.5 candidate, which is not yet signed off. Rows 17 to 22 come from the power breakdown of release 1.2.1 (run 19) and
+the model's sweep, and is fixed in release 1.5. Rows 17 to 22 come from the power breakdown of release 1.2.1 (run 19) and
 the work on release 1.3. Their power figures are estimates. Rows 23 to 33 are
 faults found at the ports of release 1.3, each with a case that fails, and
 were fixed in release 1.4.
@@ -161,7 +161,7 @@ results are kept with the runs.
        28 chips later than for the strongest path. FREQ_WORD stays within
        14 LSB and the model decodes the header.
      - Low
-     - Fixed in the release 1.5 candidate (RTL, not yet signed off). The search window ranks its chips by a magnitude
+     - Fixed in release 1.5 (RTL). The search window ranks its chips by a magnitude
        that reads a correlation at 0.970 to 1.008 times its size, and the
        threshold still reads \|I\| + \|Q\|. In the model's sweep, 3 of
        2,728 frames with a path of 0.9 lock on it (release 1.4: 608).

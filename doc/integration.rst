@@ -82,32 +82,32 @@ allows 30 ps of setup and 10 ps of hold uncertainty on every clock.
      - North
      - 941.1 ps
      - Baseband PLL
-     - 262.1 ps
-     - 185.0 ps
+     - 267.9 ps
+     - 189.7 ps
    * - lclk_i
      - West
      - 1157.4 ps
      - ADC, forwarded with lane I
-     - 76.7 ps
-     - 49.0 ps
+     - 75.8 ps
+     - 49.2 ps
    * - lclk_q
      - West
      - 1157.4 ps
      - ADC, forwarded with lane Q
-     - 74.8 ps
-     - 48.3 ps
+     - 74.9 ps
+     - 48.1 ps
    * - hclk
      - North
      - 4 ns
      - Bus fabric
-     - 153.1 ps
-     - 100.3 ps
+     - 154.3 ps
+     - 101.5 ps
    * - scan_clk
      - South
      - 10 ns
      - Tester, ``shift`` only
-     - 478.3 ps
-     - 299.8 ps
+     - 486.6 ps
+     - 305.7 ps
 
 The insertion delay is the mean arrival of the clock at the block's registers,
 counted from the clock pin. Every port budget of core_clk, hclk and scan_clk
@@ -117,7 +117,7 @@ exchange data with it, by the block's insertion delay, and hclk likewise
 against the bus fabric. The views ``cmsrx_SS_clocks.txt`` and
 ``cmsrx_FF_clocks.txt`` give each functional clock's mean arrival and the
 earliest and latest register, with the block's derates. The insertions in the
-table are those of run 26. The functional clocks come from those files, and
+table are those of run 33. The functional clocks come from those files, and
 scan_clk's figure is the sign-off's mean clock arrival in ``shift``.
 
 Each SRAM macro is clocked through a clock gate of its own at its clock pin,
@@ -235,9 +235,9 @@ its hold time and hold uncertainty (*Nidd-CMSRX specification*, Derivations).
 
 The per-lane report, `runs/lane_clocks.rst <../runs/lane_clocks.rst>`_, gives
 each bit's clock insertion, data delay and mismatch at the capture flop, at SS
-and at FF, from the final database of run 26. There each lane clock reaches its
-capture flops in at most 84.0 ps at SS and 50.6 ps at FF, with at most 0.8 ps
-of spread, and the worst bit is 18.1 ps (SS) and 17.1 ps (FF) ahead of its
+and at FF, from the final database of run 33. There each lane clock reaches its
+capture flops in at most 83.8 ps at SS and 51.0 ps at FF, with at most 0.9 ps
+of spread, and the worst bit is 18.1 ps (SS) and 17.5 ps (FF) ahead of its
 clock, against the 40 ps above.
 
 Demodulator and bus ports
@@ -327,14 +327,14 @@ typical-only models.
      - VDD
      - VSS
    * - Drop inside the block, from its M9 pins
-     - 1.28% (9.0 mV)
-     - 1.28% (9.0 mV)
+     - 1.17% (8.2 mV)
+     - 1.06% (7.4 mV)
    * - Left for your grid, of the 3%
-     - 1.72%
-     - 1.72%
+     - 1.83%
+     - 1.94%
 
-The sign-off measured the drop in run 26 at its power corner, TT at 0.7 V, fed
-from the seven M9 straps of each net. The block then draws 52.8 mW on the
+The sign-off measured the drop in run 33 at its power corner, TT at 0.7 V, fed
+from the seven M9 straps of each net. The block then draws 53.2 mW on the
 workload run (an estimate), 28.0 mW of it the specification's allowance for
 the SRAMs.
 
@@ -363,11 +363,11 @@ Hold both pins steady in each mode. These two modes are the only ones that the
 block is constrained and signed off in, so a capture cycle with test_mode high
 and scan_en low is not timed.
 
-The block holds 16 scan chains with 11,668 stages in all. Chain i runs from
+The block holds 16 scan chains with 11,696 stages in all. Chain i runs from
 scan_in[i] to scan_out[i], and no chain crosses a clock domain. Every stage is
 a scan flop whose chain output is its inverted output, so a chain of odd
 length delivers its input inverted at scan_out. The lengths below are those of
-the scan report of run 26, which also lists the stages of each chain in
+the scan report of run 33, which also lists the stages of each chain in
 order.
 Release 1.2 has 101 more stages than release 1.1, and its lane and hclk
 chains sit on other ports (release 1.1: lclk_q on chain 0, lclk_i on chain 1,
@@ -377,9 +377,12 @@ chains, ports and lengths, but its stages were stitched again after a new
 placement and stand in another order, so scan patterns of release 1.2.1 do
 not apply to it. Release 1.4 has 84 more stages than release 1.3, its hclk
 chain sits on chain 8 (release 1.3: chain 7), and its stages were stitched
-anew, so scan patterns of release 1.3 do not apply.
+anew, so scan patterns of release 1.3 do not apply. Release 1.5 has 28 more
+stages than release 1.4, its lane chains have traded ports (release 1.4:
+lclk_i on chain 0, lclk_q on chain 1), and its stages were stitched anew, so
+scan patterns of release 1.4 do not apply.
 
-.. list-table:: Scan chains (run 26)
+.. list-table:: Scan chains (run 33)
    :header-rows: 1
    :widths: 34 16 16 34
 
@@ -387,20 +390,20 @@ anew, so scan patterns of release 1.3 do not apply.
      - Domain
      - Stages each
      - At scan_out
-   * - 2, 4, 7, 10, 13
+   * - 2, 6, 11
      - core_clk
-     - 858
+     - 860
      - As shifted in
-   * - 3, 5, 6, 9, 11, 12, 14, 15
+   * - 3, 4, 5, 7, 9, 10, 12, 13, 14, 15
      - core_clk
-     - 859
+     - 861
      - Inverted
    * - 0
-     - lclk_i
+     - lclk_q
      - 136
      - As shifted in
    * - 1
-     - lclk_q
+     - lclk_i
      - 136
      - As shifted in
    * - 8
@@ -420,7 +423,7 @@ The block carries spare cells, so that a later functional fix can be made in
 metal alone. They are placed in clusters of ten cells on a grid of 8 columns
 and 12 rows over the core. A grid point whose cluster would touch a macro, its
 2 um halo or the strip beside the lane pins is left empty, which leaves 62
-clusters and 620 cells (runs 11, 13, 14, 19, 22 and 26). Every cluster lies
+clusters and 620 cells (runs 11, 13, 14, 19, 22, 26 and 33). Every cluster lies
 in one row, and its cells abut in the order of the table below.
 
 .. list-table:: Cells of a cluster
@@ -528,7 +531,7 @@ hold arcs already hold the block's 5% derates, so give them no check derate.
 
 ``make check-views`` times every port of the flat netlist with its SPEF, and
 of a wrapper on the LEF and the Liberty views used as above, and holds each
-worst port path of the two to 0.5 ps. In run 26 all 483 compared paths of the
+worst port path of the two to 0.5 ps. In run 33 all 483 compared paths of the
 276 ports agreed at SS and at FF. The 16 scan_out paths of ``func``, which are
 bounded without clock latency, are present in the views but not compared.
 
