@@ -331,3 +331,33 @@ something.
      - 0
      - cells 9,688 (signoff), die 30,160
      - r30_release.rst
+   * - 31
+     - f01a3f5 (clock leaves cut to 40 um), make signoff THREADS=8; then the tree stage again from its placement with the hook of 7ff6822 (six threads), routed, and the clocks check alone
+     - clock tree, stopped by the leaf check (49.4 um against 45); the rebuilt tree routed to GDS, clocks passing but for run 30's pending rows
+     - +3.1 after the tree's repair; +3.9 with the rebuilt tree
+     - 0
+     - +10.1 (flow estimate)
+     - 0 (rebuilt tree)
+     - 0 router violations (rebuilt tree)
+     - not judged
+     - r33_release.rst
+   * - 32
+     - 7ff6822 (clock leaves cut to 30 um), make signoff THREADS=8
+     - GDS, own checks, views, sign-off (SIGNOFF FAIL: clocks, on run 30's two pending rows alone)
+     - +30.2 (func, SS)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - cells 9,696 (signoff), die 30,160
+     - r33_release.rst
+   * - 33
+     - 7f7f135 (release 1.5: signoff/pending emptied), make signoff THREADS=8
+     - GDS, own checks, views, sign-off (SIGNOFF PASS, 30 passed), release bars, DRC draws, power breakdown
+     - +30.2 (func, SS)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - cells 9,696 (signoff), die 30,160
+     - r33_release.rst, r33_power.rst

@@ -7,34 +7,88 @@ decodes the RS(33,17) header and hands the corrected chip stream, the estimate
 and the header to the payload demodulator. It is one flat level, `cmsrx`, in
 ASAP7 at 1.0625 GHz (941.1 ps) at the SS corner, with ten SRAM macros.
 
-**Status: signed off, release 1.4 (commit ee0fea1).** `make signoff
-THREADS=8` from a clean checkout of commit ee0fea1 with the locked limits
-beside it (run 26, 1 h 17 min) gives `SIGNOFF PASS cmsrx: 30 passed; not
+**Status: signed off, release 1.5 (commit 7f7f135).** `make signoff
+THREADS=8` from a clean checkout of commit 7f7f135 with the locked limits
+beside it (run 33, 1 h 38 min) gives `SIGNOFF PASS cmsrx: 30 passed; not
 applicable: antenna, levels, faults, record`, every own check passes, and
-`signoff run signoff/cmsrx.toml --release` on the same build gives `SIGNOFF
-PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`.
-There is no tb/pending. Every figure below comes from run 26 unless it names
-another run ([runs/r26_release.rst](runs/r26_release.rst)). Release 1.4 mends
-nine functional faults of release 1.3 at the same registers, ports, port
-timing, pins, outline and macro places, and draws 52.8 mW at TT on the
-workload run (an estimate).
+`signoff run signoff/cmsrx.toml --release` on the same build gives
+`SIGNOFF PASS cmsrx: 31 passed; not applicable: antenna, levels, faults`. signoff/pending is empty and there is no tb/pending. Every
+figure below comes from run 33 unless it names another run
+([runs/r33_release.rst](runs/r33_release.rst)). Release 1.5 ranks the search
+window by a magnitude that hardly depends on the phase, so a second path of
+0.9 at another phase no longer wins the window from the strongest path
+(design review, row 16; 3 of 2,728 such frames of the model's sweep still
+lock on it through sidelobes and noise), and it draws 53.2 mW at TT on the
+workload run (an estimate). The commits
+after 7f7f135 change no design, flow, constraint or sign-off file: they add the
+records and the documents.
 
-**The head of main is a release 1.5 candidate and is not signed off.** Its
-search window ranks chips by a magnitude that hardly depends on the phase, so
-the search no longer locks on a second path of 0.9 at another phase (design
-review, row 16), and its clock nets are routed on M4 to M7. Run 30, a clean
-`make signoff THREADS=8` of commit fde7a23, passes 29 sign-off checks and
-fails clocks: 67.4 ps of clock slew at TT against 60 ps on the ten sinks of
-one leaf. That miss stands in signoff/pending, so the head reads SIGNOFF OPEN.
-The commits after fde7a23 change the utilization check's measure (9450c90)
-and add the records and documents. Runs 27 to 30 are in
-[runs/r30_release.rst](runs/r30_release.rst). Take release 1.4 until a
-candidate is signed off.
+<img src="runs/r33_units.png" width="260" alt="cmsrx, final database of run 33, cells coloured by unit">
 
-<img src="runs/r26_units.png" width="260" alt="cmsrx, final database of run 26, cells coloured by unit">
-
-The picture shows run 26's routed cells coloured by unit beside the SRAM
+The picture shows run 33's routed cells coloured by unit beside the SRAM
 macros, the lane fences and the pins (flow/picture.py --units).
+
+## Release 1.5
+
+Release 1.5 of cmsrx is commit 7f7f135. It mends row 16 of the review table
+([doc/design_review.rst](doc/design_review.rst)) with a bench run,
+strongest_path, that fails on release 1.4 and passes now, and it was
+implemented again from synthesis.
+
+What changed from release 1.4 (commit ee0fea1, run 26) for the chip team:
+
+- Function. The search window ranks its chips by r = max(u, u - u/8 + v/2),
+  with u and v the larger and the smaller part of the correlation, which
+  reads a correlation at 0.970 to 1.008 of its magnitude (*Nidd-CMSRX
+  specification*, Sync detection and frequency loop). Release 1.4 ranked by
+  \|I\| + \|Q\|, and a second path of 0.9 at another phase could win the
+  window, so T0, the chip stream and the estimate followed that path. The
+  threshold still reads \|I\| + \|Q\|. In the model's sweep the frames
+  locked on a second path of 0.9 fell from 608 of 2,728 to 3
+  ([runs/frequency_sweep.rst](runs/frequency_sweep.rst)), and `make loop-rtl`
+  and `make loop-rtl-probe` pass on the RTL.
+- Clock tree. The clock nets are routed on M4 to M7. The tree hook holds
+  every clock leaf within reach of its driver: no clock pin of a register or
+  SRAM lies more than 45 um from the buffer or gate that drives its leaf
+  (flow/clock_leaves.tcl). In run 33 the hook moved the buffers of 22 leaves
+  to the centre of their sinks and cut four leaves into two to four, which
+  added eight leaf buffers, such as `clkbuf_leaf_39_core_clock_regs_part1`
+  on the net `clknet_leaf_39_core_clock_regs_part1`.
+  The worst clock slew at TT is 53.4 ps (release 1.4: 49.7 ps). core_clk's
+  mean insertion is 267.9 ps at SS and 189.7 ps at FF (release 1.4: 262.1
+  and 185.0 ps), so deliver core_clk about 5 ps later against the
+  demodulator's registers than for release 1.4
+  ([doc/integration.rst](doc/integration.rst), Clocks).
+- Timing views: take every view again from this release (`make views`): GDS,
+  netlists, SPEF, Liberty and the mode SDCs. The LEF abstract is unchanged
+  (views/cmsrx.lef, held equal to the built one by the sign-off).
+- Scan: 16 chains with 11,696 stages (release 1.4: 11,668), stitched anew,
+  and the lane chains have traded ports (lclk_q on chain 0, lclk_i on chain
+  1), so scan patterns of release 1.4 do not apply. Generate them again from
+  this release's scan report.
+- Cells: 63,515 logic cells with the 620 spares (release 1.4: 62,165), of
+  them 2,061 hold buffers (2,049), 9.6% SLVT (10.3%).
+- Unchanged: registers, ports, port timing and budgets, pins, pin order,
+  outline, macro places (signoff frozen: 0 changes), the constraints, the
+  loop latency and the 620 spare cells.
+
+What the chip team takes is unchanged in kind: the views that `make views`
+writes from the final database, the committed abstract views/cmsrx.lef,
+constraints/func.sdc and constraints/shift.sdc, flow/pin_order.txt, the
+integration notes [doc/integration.rst](doc/integration.rst) and the per-lane
+report [runs/lane_clocks.rst](runs/lane_clocks.rst).
+
+Power at TT on the workload run is 53.19 mW against release 1.4's 52.78 mW
+(estimates: they rest on the SRAMs' power views and the specification's
+allowance of 28.0 mW for them). Of the 0.41 mW more, 0.28 mW is in core_clk's
+tree, whose leaf buffers number 480 against 471. The breakdown by group,
+unit, cell class and SRAM clock gate is in
+[runs/r33_power.rst](runs/r33_power.rst), and its comparison with run 26 in
+[runs/r33_power_compare.md](runs/r33_power_compare.md)
+(scripts/power_breakdown.py, scripts/power_compare.py).
+
+Not applicable in the release run: antenna (the kit has no antenna rules),
+levels (no hardened block inside), faults (no planted fault is listed).
 
 ## Release 1.4
 
@@ -236,7 +290,7 @@ sign-off check.
 | 1.2.1 | 7f0f7f2 | 19 | SIGNOFF PASS, release bars passed, pending list empty | SRAM clock feed (flow only) |
 | 1.3 | 71fd3fc | 22 | SIGNOFF PASS, release bars passed, pending list empty | power recovery: SRAM clock gates (RTL and flow), BUFx12f leaves (flow); 80.1 to 52.3 mW |
 | 1.4 | ee0fea1 | 26 | SIGNOFF PASS, release bars passed, pending list empty | nine functional repairs (RTL, specification, model, testbench), third correlator clock gate split in four (flow) |
-| 1.5 candidate (not released) | fde7a23 | 30 | SIGNOFF FAIL (clocks: slew at TT on one leaf, in signoff/pending) | window ranked by a phase-independent magnitude (RTL, model, specification, testbench), clock nets on M4 to M7 (flow) |
+| 1.5 | 7f7f135 | 33 | SIGNOFF PASS, release bars passed, pending list empty | window ranked by a phase-independent magnitude (RTL, model, specification, testbench), clock nets on M4 to M7 and clock leaves held within 45 um of their drivers (flow) |
 
 ## Release 1.2.1
 
@@ -361,45 +415,34 @@ typical-only timing and power views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +31.2 ps (SS), hold +31.1 / +16.1 / +6.5 ps (SS / TT / FF), extracted (estimate) | run 26, signoff |
-| Scan shift mode, 10 ns | setup and hold met | setup +264.3 ps (SS), hold +31.1 / +16.1 / +8.0 ps (SS / TT / FF) | run 26, signoff |
-| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000`, with the lanes at the rated 864 MHz | bench run throughput, run 26 |
-| Frequency accuracy | 32 LSB of fw (the RAKE tracker's slew), bench 24 LSB | model over the channel set at Nsync 8 and 12, paths at random phases: 15 LSB without noise, 27 LSB at noise rms 1.5 (Nsync 8; 22 LSB at Nsync 12); RTL over the model's worst channels: 21 LSB, within 2 LSB of the model (612 frames); bench runs within 24 LSB | runs/frequency_sweep.rst (model; `make loop-rtl`, `make loop-rtl-probe` on the RTL of release 1.4), bench |
-| Cells | about 50,000, fingers 4 to 12 | 59,335 synthesized at four fingers; 62,165 logic cells routed, 620 of them spares | run 26 |
-| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | latest 311.9 / 227.8 ps, skew 44.5 / 43.4 ps | run 26, checks/clock_tree.tcl |
-| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 84.0, 0.7, 18.1 ps | run 26, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Same at FF | 120, 20, 40 ps | 50.6, 0.8, 17.1 ps | run 26, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
-| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 26, signoff clocks |
-| SLVT share | at most 35% of instances | 10.3% of 62,165 logic cells | run 26, checks/slvt_share.tcl |
-| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) | 2,049 (release 1.3: 2,143) | run 26, final netlist |
-| Spare cells | about 1% of the cells | 620 cells in 62 clusters | run 26, flow/spare_cells.tcl |
-| Outline, pins, pin order, macros | as release 1.1 | 0 changes | run 26, signoff frozen |
-| Power, TT, workload | none in the specification (release 1.3 had a bar of 72.1 mW) | 52.8 mW (release 1.3: 52.3 mW); estimate: it rests on the SRAMs' power views and the specification's allowance for them | run 26, signoff |
-| Static IR drop per rail | 3% | 1.28% VDD, 1.28% VSS, at TT (estimate) | run 26, signoff |
-| Utilization at start | 53% | 54.28% with taps and spares | run 26, checks/utilization.tcl |
+| core_clk period at SS (0.63 V, 100 C), func | 941.1 ps | setup +30.2 ps (SS), hold +30.4 / +17.0 / +8.0 ps (SS / TT / FF), extracted (estimate) | run 33, signoff |
+| Scan shift mode, 10 ns | setup and hold met | setup +323.3 ps (SS), hold +14.4 / +17.0 / +8.0 ps (SS / TT / FF) | run 33, signoff |
+| Throughput | 2 chips per core cycle, sustained | `FIGURE chips_per_cycle 2.0000`, with the lanes at the rated 864 MHz | bench run throughput, run 33 |
+| Frequency accuracy | 32 LSB of fw (the RAKE tracker's slew), bench 24 LSB | model over the channel set at Nsync 8 and 12, paths at random phases: 15 LSB without noise, 27 LSB at noise rms 1.5 (Nsync 8; 22 LSB at Nsync 12); RTL over the model's worst channels: 21 LSB, within 2 LSB of the model (600 frames); bench runs within 24 LSB | runs/frequency_sweep.rst (model, window rank; `make loop-rtl`, `make loop-rtl-probe` on the RTL of release 1.5), bench |
+| Cells | about 50,000, fingers 4 to 12 | 60,606 synthesized at four fingers; 63,515 logic cells routed, 620 of them spares | run 33 |
+| core_clk insertion and skew, SS / FF | 350 ps, 80 ps | latest 321.0 / 235.7 ps, skew 50.4 / 49.9 ps | run 33, checks/clock_tree.tcl |
+| Clock slew at TT | 60 ps | 53.4 ps | run 33, signoff clocks |
+| Lane clock insertion, spread, per-bit mismatch, SS | 120, 20, 40 ps | 83.8, 0.8, 18.1 ps | run 33, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Same at FF | 120, 20, 40 ps | 51.0, 0.9, 17.5 ps | run 33, [runs/lane_clocks.rst](runs/lane_clocks.rst) |
+| Lane registers within 57.9 ps of their clock's mean, SS, TT, FF | 57.9 ps | pass | run 33, signoff clocks |
+| SLVT share | at most 35% of instances | 9.6% of 63,515 logic cells | run 33, checks/slvt_share.tcl |
+| Hold buffers | about 2,000 (aim); at most 2,506 (release 1.1) | 2,061 (release 1.4: 2,049) | run 33, final netlist |
+| Spare cells | about 1% of the cells | 620 cells in 62 clusters | run 33, flow/spare_cells.tcl |
+| Outline, pins, pin order, macros | as release 1.1 | 0 changes | run 33, signoff frozen |
+| Power, TT, workload | none in the specification (release 1.3 had a bar of 72.1 mW) | 53.2 mW (release 1.4: 52.8 mW); estimate: it rests on the SRAMs' power views and the specification's allowance for them | run 33, signoff |
+| Static IR drop per rail | 3% | 1.17% VDD, 1.06% VSS, at TT (estimate) | run 33, signoff |
+| Utilization at start | 53% | 54.36% of the core in cells and macros (54.79% with taps) | run 33, checks/utilization.tcl |
 | Die area (goal) | at most 30,160 um2 | 30,159.9 um2 | outline, signoff goals |
-| Signal layers | M1 to M7 | M2 to M7; supply mesh to M9 | run 26, signoff routing |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck); DRC on 270 of the 315 windows (85.7%) in 15 draws, no marker judged | run 26, signoff |
-| Mutants | 85% of all, 70% of control | 27 of 30, 17 of 20 | run 26, signoff mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock among them), then with `--release` SIGNOFF PASS, 31 passed (record among them) | run 26, signoff |
+| Signal layers | M1 to M7 | M2 to M7, clock nets on M4 to M7; supply mesh to M9 | run 33, signoff routing |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; the kit has no device deck); DRC on all 315 windows in 28 draws, no marker judged | run 33, signoff; seed draws on run 32's equal GDS ([runs/r33_release.rst](runs/r33_release.rst)) |
+| Mutants | 85% of all, 70% of control | 27 of 30, 17 of 20 | run 33, signoff mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock among them), then with `--release` SIGNOFF PASS, 31 passed (record among them) | run 33, signoff |
 
 ## What is open
 
-Release 1.4 fails no sign-off check, and the release 1.5 candidate at the
-head fails one (the first item). These items stand:
+Release 1.5 fails no sign-off check. These items stand:
 
-- Release 1.5 candidate (the head): clock slew at TT on one core_clk leaf,
-  67.4 ps against 60 ps on 10 of 11,696 pins (run 30, signoff/pending). The
-  leaf's 30 sinks span 91 um, beyond what its BUFx12f drives within the limit
-  on M4 to M7. Bounding or splitting such leaves after the tree has not been
-  tried. The release bars, extra DRC draws, power breakdown and views of the
-  candidate were not made.
-- Release 1.4 ranks the search window by \|I\| + \|Q\|, which reads a
-  correlation at 1 to 1.41 times its magnitude, and the search finds 608 of
-  2,728 frames with a second path of 0.9 at random phases at that path's SFD
-  in the model's sweep. T0, the stream and the estimate then follow the
-  second path (doc/design_review.rst, row 16).
-- The candidate's window ranks chips by r, which reads a correlation at 0.970
+- The window ranks chips by r, which reads a correlation at 0.970
   to 1.008 times its magnitude. With sidelobes and noise, 3 of the same 2,728
   frames, with the second path 27 to 31 chips away, are still found at that
   path's SFD. The strongest_path run does not probe r's own limit
@@ -411,26 +454,27 @@ head fails one (the first item). These items stand:
   over the model's worst channels is 21 LSB, at most 2 LSB from the model,
   from five noise draws on most channels and 50 on the two worst. The loop
   runs on the RTL are make targets, not part of CI or the sign-off.
-- Hold buffers: 2,049 meet release 1.1's 2,506 but sit just above the aim of
+- Hold buffers: 2,061 meet release 1.1's 2,506 but sit just above the aim of
   about 2,000. Part of them comes from the balance between core_clk's branch
   to the clock gates and its branch to the free registers, which turns round
   between SS and FF, so hold buffers land on paths that are critical for
   setup (runs/r20_power_fixes.rst, Setup; doc/design_review.rst, row 21).
-- Margins: func hold at FF is 6.5 ps, on the port path from dm_chip_ready,
-  where the flow's ECO stage read 8.0 ps against its target of 8 ps. func
-  setup at SS is 1.2 ps above the ECO stage's target of 30 ps.
-  core_clk's latest arrival leaves 38.1 ps of its 350 ps at SS.
-- DRC beyond the default draw: 15 draws (the default and 14 seeds chosen by
-  scripts/drc_seeds.py) ran the deck on 270 of the die's 315 windows (85.7%)
-  of run 26's GDS, with no marker in a judged rule. The 45 windows left, 30 of
-  them centred over an SRAM macro, which the draw seldom takes, were not
-  checked ([runs/r26_release.rst](runs/r26_release.rst)).
+- Margins: hold at FF is 8.0 ps in both modes, at
+  u_rake.u_correlator_q.despread_even[13], the ECO stage's target of 8 ps.
+  func setup at SS is 0.2 ps above the ECO stage's target of 30 ps.
+  core_clk's latest arrival leaves 29.0 ps of its 350 ps at SS. The worst
+  clock slew at TT, 53.4 ps, is on a leaf whose buffer the tree hook moved to
+  the centre of its sinks: its reach fell from 48.9 to 34.7 um, yet its slew
+  rose from 31.1 ps in run 30, with the net's extracted resistance and
+  capacitance within 1% of run 30's. The cause was not traced
+  ([runs/r33_release.rst](runs/r33_release.rst)).
 - Power beyond release 1.3: 3,268 ungated core_clk flops drew 4.95 mW in run
   19's breakdown, at 1.5 uW each against 0.54 uW behind a gate, and the RAKE's
   gated flops 2.6 mW. Gating the idle groups (the RS decoder's 1.0 mW first)
   was not taken, because it changes the clocking of several units for at most
-  about 3 mW. No breakdown was made of release 1.4; the figures are estimates
-  ([runs/r19_power.rst](runs/r19_power.rst); doc/design_review.rst, row 19).
+  about 3 mW. In release 1.5 the class of ungated flops (3,575 cells) draws
+  5.23 mW. The figures are estimates ([runs/r19_power.rst](runs/r19_power.rst),
+  [runs/r33_power.rst](runs/r33_power.rst); doc/design_review.rst, row 19).
 - Limits of the repairs that the interface states: the chip port and the
   estimate port each hold up to 255 owed abort beats, and a frame beyond that
   gives no stream; the crossings' settle waits after a reset assume running
@@ -455,7 +499,7 @@ head fails one (the first item). These items stand:
   activity and propagates it through the logic, which reads run 19's routed
   database 9.7 mW above the sign-off, nearly all in combinational logic. It
   served only to compare stages.
-- The synthesized count (59,335) is 19% over the planned 50,000 cells even at
+- The synthesized count (60,606) is 21% over the planned 50,000 cells even at
   four fingers, the lowest setting.
 
 ## Layout of the repository
@@ -488,7 +532,7 @@ fakeram7_128x64.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs: the model self-test, the cases against their generator, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan targets, and signoff's lock, design, bench, coverage and mutant checks. It ends with a line `N passed, M failed`. |
-| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (1 h 17 min in run 26; 3 h 4 min in run 13, on a shared machine) |
+| `make signoff THREADS=8` | Rebuilds from the committed files to GDS, runs the own checks on the final database, writes and reads back the views, and runs the whole sign-off with `--record` (1 h 38 min in run 33, beside other runs; 1 h 17 min in run 26) |
 | `make views`, `make check-views`, `make check-views-self-test` | The hand-off views from the final database into build/views, their readback against the flat netlist, and the readback shown failing on damaged views |
 | `make bench` | The twelve bench runs in Verilator, locally |
 | `make bench-repairs`, `make check-status-sync` | The bench runs of the repairs of release 1.4 that are not among the twelve, and the status crossing's unit bench under Icarus Verilog (both also in `make ci`) |
