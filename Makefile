@@ -66,6 +66,46 @@ loop-rtl-probe: build/bench/Vcmsrx_tb
 	$(PYTHON) scripts/loop_rtl.py --channel 0.9:28 --channel 0.9:14 --draws 50 --jobs $(THREADS) \
 	  --work build/loop_rtl_probe --rst build/loop_rtl_probe/channels.rst --csv build/loop_rtl_probe/frames.csv
 
+# The CORDIC's angle against an exact arctangent, over every first half of 256 or more, in its own bench
+.PHONY: check-cordic check-cordic-self-test
+build/cordic/Vfreq_cordic_tb: rtl/freq_cordic.sv tb/freq_cordic_tb.sv
+	mkdir -p build/cordic
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module freq_cordic_tb \
+	  -Mdir build/cordic/obj -o ../Vfreq_cordic_tb rtl/freq_cordic.sv tb/freq_cordic_tb.sv > build/cordic/build.log 2>&1 \
+	  || { tail -40 build/cordic/build.log; exit 1; }
+
+check-cordic: build/cordic/Vfreq_cordic_tb
+	timeout 1800 build/cordic/Vfreq_cordic_tb > build/cordic/run.log 2>&1; \
+	  grep -E '^- (radius|every|[0-9])|BENCH' build/cordic/run.log; \
+	  grep -v '^- ' build/cordic/run.log | tail -1 | grep -q '^BENCH PASS' \
+	  || { echo "check-cordic: FAIL, $$(grep -m1 -E 'BENCH FAIL|%Error' build/cordic/run.log)"; exit 1; }
+
+# Both checks of the CORDIC, each seen to fail on one damaged copy of it in build/cordic_self: in the first
+# flipped sum of each stage (flipped_y[0]), the term y >> (2 SHIFT + 1) taken as y >> (2 SHIFT - 1). The
+# angle bench must fail within its first bands, and make loop-rtl's frames on a cmsrx bench built with the
+# copy must end beyond a FREQ_WORD bound at the ports.
+CORDIC_SELF = build/cordic_self
+check-cordic-self-test:
+	mkdir -p $(CORDIC_SELF)/rtl $(CORDIC_SELF)/cordic $(CORDIC_SELF)/bench
+	sed '/assign flipped_y\[0\]/s/(2 \* SHIFT + 1)/(2 * SHIFT - 1)/' rtl/freq_cordic.sv > $(CORDIC_SELF)/rtl/freq_cordic.sv
+	test "$$(diff rtl/freq_cordic.sv $(CORDIC_SELF)/rtl/freq_cordic.sv | grep -c '^>')" -eq 1
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --top-module freq_cordic_tb \
+	  -Mdir $(CORDIC_SELF)/cordic/obj -o ../Vfreq_cordic_tb $(CORDIC_SELF)/rtl/freq_cordic.sv tb/freq_cordic_tb.sv \
+	  > $(CORDIC_SELF)/cordic/build.log 2>&1 || { tail -40 $(CORDIC_SELF)/cordic/build.log; exit 1; }
+	timeout 600 $(CORDIC_SELF)/cordic/Vfreq_cordic_tb +exhaustive_to=1024 > $(CORDIC_SELF)/cordic/run.log 2>&1; \
+	  grep -v '^- ' $(CORDIC_SELF)/cordic/run.log | tail -1 | grep '^BENCH FAIL' \
+	  || { echo "check-cordic-self-test: the angle bench did not fail on the damaged CORDIC"; exit 1; }
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module cmsrx_tb -Mdir $(CORDIC_SELF)/bench/obj \
+	  -o ../Vcmsrx_tb $(filter-out rtl/freq_cordic.sv,$(RTL_FILES)) $(CORDIC_SELF)/rtl/freq_cordic.sv $(TB_FILES) \
+	  > $(CORDIC_SELF)/bench/build.log 2>&1 || { tail -40 $(CORDIC_SELF)/bench/build.log; exit 1; }
+	mkdir -p $(CORDIC_SELF)/loop_rtl
+	! $(PYTHON) scripts/loop_rtl.py $(LOOP_RTL_CHANNELS) --draws 5 --jobs $(THREADS) --bench $(CORDIC_SELF)/bench/Vcmsrx_tb \
+	  --work $(CORDIC_SELF)/loop_rtl > $(CORDIC_SELF)/loop_rtl/run.log 2>&1 \
+	  || { echo "check-cordic-self-test: make loop-rtl's frames did not fail on the damaged CORDIC"; exit 1; }
+	grep -E '^loop_rtl: [0-9]+ frames;.* [1-9][0-9]* frames beyond a FREQ_WORD bound' $(CORDIC_SELF)/loop_rtl/run.log \
+	  || { echo "check-cordic-self-test: make loop-rtl's frames failed, but on no FREQ_WORD bound"; exit 1; }
+	@echo "check-cordic-self-test: PASS, both checks fail on the damaged CORDIC"
+
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module cmsrx $(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/models/*.sv)
 

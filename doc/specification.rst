@@ -377,8 +377,27 @@ The CORDIC starts from x = \|I\| + \|Q\| and y = \|I\| - \|Q\| (a quarter
 turn chosen by the sign of Q and iteration 0 in one step), then runs
 iterations 1 to 9 two a cycle on x and the magnitude and sign of y, with the
 angle constants round(atan(2\ :sup:`-i`) 2\ :sup:`16` / 2 pi) in units of
-2\ :sup:`-16` turn. The angle is kept to 12 bits. Its worst error against an
-exact arctangent is 3.1 units of 2\ :sup:`-12` turn.
+2\ :sup:`-16` turn. The angle is kept to 12 bits. Its error against an exact
+arctangent grows as H gets smaller, because the truncated shifts of x and y
+weigh more. Over every H of the 14-bit input range it is at most:
+
+.. list-table:: CORDIC error against an exact arctangent
+   :header-rows: 1
+   :widths: 50 50
+
+   * - First half \|H\|
+     - Worst error, units of 2\ :sup:`-12` turn
+   * - 256 to below 512
+     - 9.0
+   * - 512 to below 1,024
+     - 5.3
+   * - 1,024 to below 2,048
+     - 3.5
+   * - 2,048 and more
+     - 2.8
+
+One path without noise whose peak meets the reset threshold of 4,096 has a
+first half of about 1,450 or more.
 
 theta is measured over 128 chips, so 2 theta is the whole correction in units
 of 2\ :sup:`-20` turn per chip, the unit of fw. Each update adds a share of it:
@@ -460,11 +479,13 @@ units of 2\ :sup:`-20` turn per chip.
 
 The loop's quantization takes part of that. theta has a unit of 2 LSB of
 measured offset and the later updates truncate theta >>> 1, so the loop leaves
-a residual under 4 LSB alone. The CORDIC's error of up to 3.1 units is 6 LSB of
-measured offset, which the first update applies whole and the updates after it
-reduce. Together this is up to 8 LSB that the reference model, with an exact
-arctangent, does not show. The testbench therefore allows 24 LSB (32 less 8)
-between FREQ_WORD and the offset of each frame.
+a residual under 4 LSB alone. The CORDIC's error, up to 3.5 units for a first
+half of 1,024 or more, is 7 LSB of measured offset, which the first update
+applies whole and the updates after it reduce. Together this is up to 8 LSB
+that the reference model, with an exact arctangent, does not show, and the
+loop runs on the RTL hold every frame's FREQ_WORD within 8 LSB of the model's.
+The testbench therefore allows 24 LSB (32 less 8) between FREQ_WORD and the
+offset of each frame.
 
 The accuracy is given over this channel set: one path and a second of up to 0.9
 of its amplitude, 1 to 31 chips before or after it, each path at a random

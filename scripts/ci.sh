@@ -24,6 +24,11 @@ signoff run signoff/cmsrx.toml -j 6 --only lock,design,bench,coverage,mutants \
   --out build/signoff/function > build/signoff_function.log 2>&1 &
 function_job=$!
 
+# The CORDIC's angle over every first half of 256 or more, on one core beside the rest
+echo "ci: starting the CORDIC angle bench"
+make --no-print-directory check-cordic > build/check_cordic.log 2>&1 &
+cordic_job=$!
+
 # Check the model and that the committed cases are what it writes
 echo "ci: model self-test"
 python3 model/check_model.py > build/check_model.log 2>&1
@@ -38,6 +43,11 @@ echo "ci: bench runs beyond the sign-off"
 make --no-print-directory bench-repairs > build/bench_repairs.log 2>&1
 record "bench runs beyond the sign-off" $?
 tail -1 build/bench_repairs.log
+
+echo "ci: frequency loop on the RTL against the model"
+make --no-print-directory loop-rtl THREADS=6 > build/loop_rtl.log 2>&1
+record "frequency loop on the RTL" $?
+grep '^loop_rtl: [0-9]* frames' build/loop_rtl.log
 
 echo "ci: status bundle crossing"
 make --no-print-directory check-status-sync > build/check_status_sync.log 2>&1
@@ -66,6 +76,11 @@ else
   record "signoff early (no placed database)" 1
   record "floorplan and scan targets (no placed database)" 1
 fi
+
+# Collect the CORDIC angle bench
+wait $cordic_job
+record "CORDIC angle" $?
+cat build/check_cordic.log
 
 # Collect the function checks
 wait $function_job
